@@ -1,0 +1,289 @@
+Marfik-CPI specification
+========================
+
+Marfik-CPI integrates the pilot blocks of one DVB-S2X carrier coherently over the last 56 blocks, after
+removing a second-order phase trajectory (phase, frequency and Doppler rate). Each new block is dechirped as
+it arrives and gives an updated model within 24 core cycles. Between blocks the whole stored history is
+dechirped again under the refined model, and a least-squares fit over the per-block phases refines the model
+once more. The block is one flat level, ``marfik_cpi``, on IHP SG13G2 at 140 MHz.
+
+This document is the specification. The ports, registers and records are in the interface specification
+(``doc/interface.rst``). The Python reference model in ``model/`` follows this document bit for bit, and the
+testbench takes its expected values from it.
+
+Data flow
+---------
+
+A pilot symbol (10-bit I and Q) enters on the west port. The pilot input unit (``cpi_pilot_in``) registers
+it, frames it into 36-symbol blocks and keeps the error counts. The writer (``cpi_writer``) stores it in the
+bank of lane ``s mod LANES`` (``s`` is the symbol's place in its block), and the same symbol goes to that lane
+for live dechirping. Each lane (``cpi_lane``) rotates its symbols by the phase of the model and adds them into
+its coherent accumulator. The lane tree (``cpi_lane_tree``) adds the lanes' sums into one block sum, which the
+vectoring CORDIC (``cpi_cordic``) turns into a phase, the block's residual. The estimator (``cpi_ls``) keeps
+the residuals and the fit weights, and computes corrections to the model. The sequencer (``cpi_sequencer``)
+holds the model, evaluates it at each block's start time, loads it into the lanes, and steps the block through
+its sequence. Results leave on the east port through a four-record queue (``cpi_result_out``). The APB port
+(``cpi_apb_bridge``, ``cpi_regs``) runs on its own clock.
+
+``LANES`` is 6 (the only other supported value is 4). With 6 lanes each lane takes 6 symbols of a block.
+
+Number formats
+--------------
+
+All values are two's complement where signed. "Cycle" means one turn of phase (2 pi radians). Arithmetic on
+phases is modulo one cycle, that is modulo 2^40 in the model's units.
+
+=====================  ======  ==================================  ===================================
+quantity               width   unit of one LSB                     notes
+=====================  ======  ==================================  ===================================
+pilot I, Q             s10     1/512                               as received
+model phase            u40     2^-40 cycle                         wraps
+model frequency        s40     2^-40 cycle per symbol              wraps, so aliasing is exact
+model rate             s40     2^-56 cycle per symbol squared
+symbol time ``T``      u32     one symbol period                   wraps, differences taken mod 2^32
+time offset ``tau``    s27     one symbol period                   saturated to the s27 range
+effective gap          u20     one symbol period                   saturates at 2^20 - 1
+sine, cosine           s11     1/1023
+lane sum I, Q          s25     see Dechirp
+block sum I, Q         s28     see Dechirp
+CORDIC input           s17     block sum shifted right
+residual (angle)       s16     2^-16 cycle                         in [-0.5, 0.5) cycle
+unwrapped residual     s24     2^-16 cycle                         saturated
+weight                 s21     per weight kind, see Estimator
+accumulator            s51     product units
+=====================  ======  ==================================  ===================================
+
+The coefficient records and the model registers on APB carry the top 32 bits of each 40-bit quantity:
+phase bits [39:8] (2^-32 cycle), frequency bits [39:8] (2^-32 cycle per symbol) and rate bits [39:8] (2^-48
+cycle per symbol squared). A value written over APB sets bits [39:8] and clears bits [7:0].
+
+In the formulas below, ``>>>`` is an arithmetic shift right (a floor division by a power of two), ``mod``
+reduces to the stated width, and ``wrap16(x)`` is ``x`` reduced modulo 2^16 into the s16 range.
+
+Symbol time and the gap
+-----------------------
+
+Every block carries ``pilot_gap`` with its start symbol: the number of symbol periods from the previous
+block's first symbol to this block's first symbol. Inside a DVB-S2X frame the gap is 1,476. Across a frame
+header it is 2,286. The matched filter knows the framing and supplies the gap, so the model runs on true
+symbol time.
+
+A block is committed when its 36th symbol is accepted. A block that is cut short by the next start flag is
+dropped, and its gap is added to the next block's gap. The sum is the next block's effective gap (u20,
+saturating). So a dropped block never moves the time axis.
+
+The sequencer keeps the time ``T_ref`` of the newest committed block. A new block's time is
+``T = T_ref + effective gap`` (mod 2^32). After a core reset or a model load, the first committed block has
+``T = 0``, and its gap is not used.
+
+History and window
+------------------
+
+The pilot store keeps the last 56 committed blocks in a ring of 56 slots. The slot of block number ``b``
+(committed blocks since reset, mod 56) is ``b mod 56``, and its symbol ``s`` is lane-symbol
+``m = (36 * slot + s) / LANES`` of lane ``s mod LANES``. Lane-symbol ``m`` is in bank word ``m >> 1``, half
+``m & 1`` (half 0 in bits [20:0], half 1 in bits [41:21], bits [47:42] zero). A half holds I in its bits
+[9:0], Q in bits [19:10] and even parity over those 20 bits in bit 20.
+
+The history count ``H`` is the number of valid slots (0 to 56). It rises with each committed block and
+saturates at 56. The window length ``N`` is 8, 16, 32 or 56 (CTRL.WINDOW = 0 to 3). Position ``k`` of the
+window is the ``k``-th newest committed block (position 0 is the newest).
+
+The window restarts when a block's effective gap exceeds the largest gap ``G_max = P * (4 + N) / 4``, where
+``P`` is the programmed nominal block period (PERIOD). The restart sets ``H`` to 1 (the new block) and clears
+the acquired flag. The model is held, not reset. The limit comes from the fixed weights: they assume blocks
+``P`` apart, and a gap of ``D`` extra periods inside the window makes the fit read the slope ``1 + 1.5 D / N``
+times too large and the rate more. Above a factor of 2 the corrections diverge. With ``D`` at most ``N / 4`` the
+factor stays below 1.5 for the slope and near 1.5 for the rate. A frame header (``D`` = 0.55) is well inside
+the limit for every window. A change of CTRL.WINDOW is taken at the next committed block, and also clears the
+acquired flag.
+
+Model and evaluation
+--------------------
+
+The model is a phase ``phi``, a frequency ``f`` and a rate ``r``, referred to the start of the newest
+committed block (time ``T_ref``). Its phase at a time offset ``tau`` (symbols) is evaluated as::
+
+    h       = (r * tau) >>> 17
+    f(tau)  = (f + ((r * tau) >>> 16)) mod 2^40
+    phi(tau)= (phi + tau * (f + h)) mod 2^40
+
+``tau`` is ``T - T_ref`` taken mod 2^32 as a signed number and saturated to s27. Inside a block, the phase of
+symbol ``s`` (0 to 35) under the block's start values ``phi_b = phi(tau)`` and ``f_b = f(tau)`` is::
+
+    theta(s) = (phi_b + s * f_b + s * s * (r >>> 17)) mod 2^40
+
+The lanes compute ``theta`` by a second-order recursion (lane ``l`` steps ``LANES`` symbols at a time with
+start values ``theta(l)``, first difference ``theta(l + LANES) - theta(l)`` and constant second difference
+``2 * LANES^2 * (r >>> 17)``), which gives exactly the values above.
+
+Dechirp
+-------
+
+The sine and cosine of ``theta`` come from a quarter-wave table. With ``x = theta[39:30]`` (10 bits),
+``q = x[9:8]`` and ``a = x[7:0]``, and ``TAB[i] = round(1023 * sin(2 pi (i + 0.5) / 1024))`` for
+``i`` = 0 to 255 (round half away from zero)::
+
+    q = 0:  c =  TAB[255 - a],  s =  TAB[a]
+    q = 1:  c = -TAB[a],        s =  TAB[255 - a]
+    q = 2:  c = -TAB[255 - a],  s = -TAB[a]
+    q = 3:  c =  TAB[a],        s = -TAB[255 - a]
+
+Each symbol ``(i, q_in)`` is rotated by ``-theta``::
+
+    y_i = i * c + q_in * s
+    y_q = q_in * c - i * s
+
+A lane adds its ``y`` over its symbols of the block (s25). The lane tree adds the lane sums (s28). This is the
+block sum ``(I, Q)``.
+
+CORDIC
+------
+
+The block sum is normalized first. Let ``m`` be the larger of ``v`` or ``~v`` (bitwise complement) over
+``v`` in ``{I, Q}``, and ``n`` the bit length of ``m`` (0 for ``m`` = 0). With ``k = max(0, n - 16)``, the
+CORDIC input is ``x0 = I >>> k``, ``y0 = Q >>> k`` (both s17).
+
+The vectoring CORDIC works on 24-bit ``x``, ``y`` and a 20-bit angle ``z`` in 2^-20 cycle, modulo 2^20.
+If ``x0 < 0`` it starts from ``x = -x0 << 4``, ``y = -y0 << 4``, ``z = 2^19`` (half a cycle), else from
+``x = x0 << 4``, ``y = y0 << 4``, ``z = 0``. Then for ``i`` = 0 to 15, with ``A[i] = round(2^20 *
+atan(2^-i) / (2 pi))``::
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+The residual is ``e = wrap16((z + 8) >>> 4)``, an angle in 2^-16 cycle. The hardware runs two iterations per
+stage in eight stages, one block sum per cycle.
+
+Estimator
+---------
+
+The weight SRAM holds, for each window ``w`` (0 to 3) and position ``k`` (0 to 63), one word at address
+``64 * w + k``: the phase weight ``wp`` in bits [20:0], the frequency weight ``wf`` in bits [41:21] and the rate
+weight ``wr`` in bits [62:42] (bit 63 unused). Software computes the weights for the fit of a second-order
+polynomial to residuals on the nominal grid ``t_k = -k * P`` and scales them so that a correction comes out in
+the model's units::
+
+    Ap = sum(wp[k] * u[k]),  Af = sum(wf[k] * u[k]),  Ar = sum(wr[k] * u[k])     (s51 each)
+    dphi = (Ap << 5) mod 2^40
+    df   = Af >>> 7
+    dr   = Ar >>> 4
+
+So ``wp`` has an LSB of 2^-19, ``wf`` of 2^-31 per symbol and ``wr`` of 2^-44 per symbol squared. At
+``P`` = 1,476 the largest weights of the 8-block window use 19 of the 20 magnitude bits. ``model/weights.py``
+computes them for a given ``P``.
+
+The residuals of the window come from the phase SRAM. Its word for slot ``j`` holds the block's time ``T`` in
+bits [31:0] and its residual ``e`` (s16) in bits [47:32]. While the acquired flag is clear the estimator
+unwraps the residuals from position 0 outwards, ``u[0] = e[0]`` and
+``u[k] = e[k] + 2^16 * ((u[k-1] - e[k] + 2^15) >>> 16)``, saturated to s24. Once acquired it takes them as
+they are (``u[k] = e[k]``), since each is then within half a cycle of the model in force. Unwrapping against
+the previous block in tracking would turn one noisy pair into a lasting one-cycle step, so it is used only to
+acquire.
+
+Sequence of a block
+-------------------
+
+A block goes through the steps below. The cycle counts are those of the RTL with 6 lanes and N = 56.
+
+1. Live block. The start symbol's effective gap gives ``tau`` of the new block. The sequencer evaluates the
+   model there, and each lane loads its start values. Every accepted symbol is written to its bank and
+   dechirped. The lanes' two-entry input queues hold the first symbols while the evaluation runs.
+2. Live update, at most 24 cycles from the edge that accepts the 36th symbol to the edge at which
+   ``result_valid`` shows the live coefficient record (with ``result_ready`` high). The lane tree and CORDIC
+   give the live residual ``e_new``. If the acquired flag is set, the correction is
+   ``A = w[0] * e_new + S`` for each weight kind, where ``S`` are the partial sums that sweep 2 of the previous
+   block left, and the live model is the evaluated model plus ``(dphi, df, dr)``. Otherwise it is the
+   evaluated model unchanged. Either way the model is now referred to the new block (``T_ref = T``). The
+   block's time and residual are written to the phase SRAM, and the live coefficient and live block-sum
+   records are queued.
+3. Pass start (about 15 cycles). The first bank words are read and the first slot's model is evaluated.
+4. Pass, 2016 / LANES cycles (336). Each lane reads its bank every second cycle and dechirps one stored symbol
+   a cycle, slot 0 to slot 55 in order. Every slot is dechirped under the model evaluated at its own time
+   (``tau = T_slot - T_ref``), and the CORDIC writes its residual into the phase SRAM. All 56 slots are
+   processed whatever ``H``; the estimator ignores slots that are not valid.
+5. Drain (about 16 cycles). The tree and CORDIC empty.
+6. Sweep 1 (N + about 10 cycles). If ``H >= N`` the correction over positions 0 to N - 1 is added to the model
+   and the acquired flag is set. Otherwise the model is unchanged. The refined coefficient record is queued in
+   either case.
+7. Sweep 2 (N + about 10 cycles). If the acquired flag is set, the residuals of sweep 1 (``u[k]``, unwrapped
+   if sweep 1 unwrapped them) are taken again against the refined model,
+   ``u2[k] = wrap16(u[k] - (c(tau_k) >>> 24))``. Here ``c(tau)`` is the phase of the correction
+   ``(dphi, df, dr)`` of sweep 1 evaluated at ``tau_k = T_k - T_ref`` by the model formula, read as a signed
+   40-bit number. The partial sums for the next block's live update are
+   ``S = sum over k = 0 to N - 2 of w[k + 1] * u2[k]`` for each weight kind. Otherwise ``S`` is zero.
+
+The three records of a block leave in this order: live coefficients, live block sum, refined coefficients.
+While the sequence runs (from the edge that accepts the 36th symbol until sweep 2 ends), ``pilot_ready`` is
+low, so a block that starts early waits at its first symbol and no symbol is lost. The whole sequence takes
+about 590 cycles with 6 lanes and N = 56. The shortest block period that never stalls is given in the
+interface specification.
+
+The live update budget is split as follows. The three spare cycles are kept for wire stages.
+
+======================  ======
+stage                   cycles
+======================  ======
+input register          1
+distribution to lanes   1
+complex multiply        2
+accumulate              1
+lane tree               2
+normalization           1
+CORDIC                  8
+residual scaling        1
+weight multiply         2
+partial-sum add         1
+output register         1
+======================  ======
+
+Warm-up
+-------
+
+After a core reset or a model load (CMD.LOAD_MODEL) the model is the programmed start model (INIT_PHASE,
+INIT_FREQ, INIT_RATE) and ``H`` is 0. The start model is held, stepped to each new block's time, until ``H``
+reaches ``N``. The first fit after that runs on unwrapped residuals and sets the acquired flag.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (7.142 ns) and ``apb_pclk`` (20 ns) are asynchronous. Each has an active-low reset that is
+asserted asynchronously and released through a two-stage synchronizer (``cpi_reset_sync``). In test mode
+(``scan_mode`` = 1) the synchronizers pass the reset port straight through.
+
+Two signals cross between the domains, each through a ``cpi_sync``: the APB bridge's four-phase request and
+acknowledge, and the core-reset status into the APB domain. The bridge's address, data and direction registers
+have no reset and hold still while the request is high, and the core copies them when its synchronized
+request rises. The core's read data register is likewise held while the acknowledge is high.
+
+The core-reset status is set while the core is in reset, and stays set after the reset ends until the core has
+seen the request low on two successive edges with its request synchronizer refilled. The APB side ends every
+access with ``apb_pslverr`` while it sees the status set. So a core reset too short for the APB clock to
+sample still ends the waiting access with an error, and the bridge never hangs.
+
+Clock gating and scan
+---------------------
+
+Each lane, the CORDIC and the estimator have their own clock gate (``cpi_clock_gate``, a latch-based gate
+whose test enable is ``scan_mode``). A lane's clock runs during the live block and the pass, the CORDIC's from
+the live update to the drain, and the estimator's from the live update to the end of sweep 2. Between blocks
+they are stopped.
+
+Scan is full, with eight chains of core_clk flops (chains 0 to 6) and apb_pclk flops (chain 7), so no chain
+crosses domains. In test mode the SRAMs are disabled. Both modes, ``func`` and ``shift`` (both clocks at 40 ns,
+``scan_en`` = 1, ``scan_mode`` = 1), are constrained.
+
+SRAM timing
+-----------
+
+The SRAMs' clock to data out is 5.3 ns at the slow corner. Every read word is registered in flops placed at
+the macro's pin edge and used only in the next cycle. The data and mask inputs need about 1.1 ns of hold at the
+slow corner and the address 0.85 ns, which a flop next to the pins does not give. So the SRAM clock pins are
+clocked about 0.7 ns ahead of the flops around them, which the inputs' negative setup allows and which gives
+the read path the same 0.7 ns.
+
+Each SRAM wrapper registers the access (enable, write, address, data and mask) and drives the macro from
+those registers. The address, data and mask registers have no reset. The enable register is cleared
+asynchronously by the core reset, so the macro is disabled before its next sampling edge and never takes an
+access whose address was captured while the reset was arriving. Only the word being written in the cycle of a
+reset is undefined.
