@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each row below is a failing case
+that the review showed, the fix that is now in the specification, and the testbench run or run record that
+shows the fix. Bench runs are named by their plusargs (``test=NAME`` in ``tb/marfik_cpi_tb.sv``). Rows R12 to
+R16 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Pilot blocks are 1,476 symbols apart in a frame and 2,286 across a header. A model with one constant
+       period puts every block after a header 810 symbol periods early, a 0.081-cycle step at 1e-4 cycle per
+       symbol, and unwrapping slips a cycle above 6.2e-4.
+     - high
+     - ``pilot_gap`` comes with each start symbol, each block's time is stored in the phase SRAM, and every
+       block is evaluated at its true time. The weights stay fixed for the nominal period.
+     - ``test=workload`` and ``test=headers``: header gap pattern with a Doppler-rate trajectory, records
+       against the model, residuals checked for a step at headers
+   * - R2
+     - The sequence went from the live update straight into the pass, with no time to evaluate the model at
+       the oldest block or to drain the tree and CORDIC, so the cycle count and the shortest block period were
+       wrong.
+     - medium
+     - Lanes load at every block start, and the sequence has a pass-start and a drain step. The interface
+       specification gives 600 cycles as the stall-free block period.
+     - ``test=workload`` at 600 cycles with ``pilot_ready`` never low at a start, ``test=short_period`` at 540
+       cycles with stalls and no symbol lost
+   * - R3
+     - "Nearest 31,000" could pick 5 lanes (2016 undivided) or 7 to 8 lanes (four banks in a row do not fit
+       the core width).
+     - medium
+     - ``LANES`` is 6 or 4 only.
+     - trial synthesis record in ``runs/`` with the count by unit and the choice
+   * - R4
+     - Weight and phase SRAMs standing upright in an east column do not fit the core height, and upright
+       their Metal4 supply pins run parallel to the Metal5 stripes.
+     - high
+     - Every SRAM lies flat. The estimator sits between the weight SRAM (pins facing south) and the phase SRAM
+       (pins facing north).
+     - placed database with the early sign-off run, and ``scripts/check_floorplan.py`` in CI
+   * - R5
+     - A 170 um lane strip holds about 77,500 um2 after halos, less than a lane needs after scan and repair.
+     - high
+     - Lane regions are sized from the trial synthesis at about 70% local density.
+     - placement record in ``runs/`` with the density of each lane region and the congestion at global route
+   * - R6
+     - The cell estimate left out most of the CORDIC and the estimator's multipliers.
+     - medium
+     - Estimate redone at about 34,000 cells for 6 lanes, counted as the sign-off size check counts them.
+     - first synthesis record in ``runs/`` with the count by unit
+   * - R7
+     - At the slow corner the SRAM data and mask inputs need up to 1.11 ns of hold, and a flop next to the pins
+       gives about 0.40 ns, so about 900 pins would need delay cells.
+     - medium
+     - The SRAM clock pins are clocked about 0.7 ns ahead of the flops around them.
+     - clock-tree record with the SRAM clock-pin arrivals against the register mean, and sign-off hold slack
+       at both corners
+   * - R8
+     - An APB reset during a weight write that the core holds clears request, address and data together, and
+       the core writes zeros into a weight word that a core reset keeps.
+     - high
+     - The bridge's address, data and direction registers have no reset. The core copies them when its
+       synchronized request rises and drops an unserved access if the request falls first.
+     - ``test=apb_reset``: APB reset in mid weight loading, then every weight read back
+   * - R9
+     - A core reset of about 20 ns during an APB write lets the core perform the write after the APB side has
+       ended the transfer with an error, and a late acknowledge can complete the next access with stale data.
+     - medium
+     - After its reset the core ignores a request until it has seen it low, and the core-reset status is its
+       own crossing.
+     - ``test=short_core_reset``: error response, no write, correct next read
+   * - R10
+     - A core reset just before the weight SRAM samples a write clears the wrapper's registers inside the
+       macro's setup and hold window, so a partly cleared word can be written at another address.
+     - medium
+     - The wrapper's address, data and mask registers have no reset. Its enable is cleared asynchronously, so
+       the macro is disabled before its next sampling edge (see R14).
+     - ``test=reset_weights``: core reset in mid weight load, then every weight read back
+   * - R11
+     - ``apb_presetn`` released just after a clock edge keeps the bridge in reset through the master's setup
+       phase, and an idle-setup-access state machine never starts the access.
+     - medium
+     - The bridge starts an access on any cycle with ``apb_psel`` high and none in flight.
+     - ``test=apb_reset``: a read and a write in the first cycle after the APB reset
+   * - R12
+     - Unwrapping against the previous block turns one noisy pair of residuals (+0.3 and -0.3 cycle) into a
+       lasting one-cycle step, and the fit is then wrong by a quarter cycle for up to 55 blocks.
+     - high
+     - Residuals are unwrapped only while acquiring. Once acquired each residual is taken within half a cycle
+       of the model in force.
+     - the reference model's tracking rule, and ``test=workload`` (records against the model)
+   * - R13
+     - A short block that is dropped takes its gap with it, so the next block is evaluated and stored one gap
+       too early, a false phase step of 0.295 cycle at 2e-4 cycle per symbol.
+     - high
+     - The gaps of dropped blocks are added to the next block's gap (20 bits, saturating). A gap beyond the
+       window's largest gap restarts the window.
+     - ``test=malformed``: short blocks against the model, and the ERR_SHORT count
+   * - R14
+     - An asynchronous core reset just before an edge clears the registers feeding the weight SRAM wrapper, so
+       its unreset address register captures a mix of old and cleared bits while a synchronously cleared
+       enable still captures 1, and the macro writes a wrong word.
+     - medium
+     - The wrapper's enable register is cleared asynchronously, not synchronously, so it is low before the
+       macro's next sampling edge and the mixed address is never used.
+     - ``test=reset_weights``; the race itself is not visible in RTL simulation, and sign-off's recovery and
+       removal checks time the enable register's reset
+   * - R15
+     - A core reset from 4 to 14 ns between two APB edges is never sampled by the APB domain, the core ignores
+       the still-high request, and ``apb_pready`` stays low for ever.
+     - medium
+     - The core-reset status stays set after the reset until the core has seen the request low with its
+       synchronizer refilled, so the bridge always ends the access with an error.
+     - ``test=short_core_reset``: the short reset during a waiting access
+   * - R16
+     - After a 65,000-symbol outage inside a 56-block window the fixed weights read the slope 2.15 times too
+       large, so the corrections diverge.
+     - high
+     - The window restarts when a gap exceeds ``P * (4 + N) / 4``, and the model is held until the window is
+       full again.
+     - ``test=malformed``: a long gap against the model, and the ERR_RESTART count
