@@ -59,7 +59,9 @@ Framing:
 - A start symbol that arrives while a block is open (fewer than 36 symbols) drops the open block and opens a
   new one. ERR_SHORT counts the dropped block, and its gap is added to the new block's gap.
 - A symbol without ``pilot_start`` while no block is open (after reset, or after the 36th symbol) is accepted
-  and discarded. ERR_ORPHAN counts it.
+  and discarded, neither stored nor dechirped. ERR_ORPHAN counts it.
+- The symbols of a dropped block are written into the slot of the next block number, where the block that
+  commits next overwrites them.
 
 With symbols offered back to back, a block period of 600 core cycles or more (from one accepted start symbol
 to the next) never stalls at 6 lanes and N = 56. A shorter period holds the next start symbol with
@@ -102,7 +104,7 @@ address outside the map reads 0, ignores a write and responds with ``apb_pslverr
 ======  ===========  ======  ==========  ============================================================
 offset  name         access  reset       fields
 ======  ===========  ======  ==========  ============================================================
-0x000   ID           RO      0x4D430106  [31:16] 0x4D43, [15:8] version 1, [7:0] LANES
+0x000   ID           RO      0x4D430106  [31:16] 0x4D43, [15:8] version 1, [7:0] LANES (6)
 0x004   CTRL         RW      0x00000007  [0] ENABLE, [2:1] WINDOW (N = 8, 16, 32, 56)
 0x008   PERIOD       RW      0x000005C4  [15:0] nominal block period ``P`` in symbols (1,476)
 0x00C   INIT_PHASE   RW      0x00000000  start model phase, bits [39:8]
@@ -110,7 +112,7 @@ offset  name         access  reset       fields
 0x014   INIT_RATE    RW      0x00000000  start model rate, bits [39:8]
 0x018   CMD          WO      0           [0] LOAD_MODEL, reads 0
 0x01C   STATUS       RO      0           [0] BUSY, [1] ACQUIRED, [15:8] history count H, [23:16]
-                                         number of the newest committed block
+                                         number of the newest committed block (0 before the first)
 0x020   MODEL_PHASE  RO      0           model phase, bits [39:8], referred to the newest block
 0x024   MODEL_FREQ   RO      0           model frequency, bits [39:8]
 0x028   MODEL_RATE   RO      0           model rate, bits [39:8]
@@ -118,25 +120,29 @@ offset  name         access  reset       fields
                                          stored symbols (2016 / LANES)
 0x030   ERR_SHORT    RW1C    0           [15:0] dropped short blocks, saturating
 0x034   ERR_ORPHAN   RW1C    0           [15:0] symbols outside a block, saturating
-0x038   ERR_PARITY   RW1C    0           [15:0] stored halves read with bad parity, saturating
+0x038   ERR_PARITY   RW1C    0           [15:0] halves of valid slots read with bad parity, saturating
 0x03C   ERR_RESTART  RW1C    0           [15:0] window restarts on a long gap, saturating
 0x040   BLOCKS       RO      0           [31:0] blocks committed since the core reset
-0x400   WEIGHTS      RW      kept        weight SRAM, 256 words of 64 bits
-0x800   PHASES       RW      undefined   phase SRAM, 64 words of 64 bits
+0x400   PHASES       RW      undefined   phase SRAM, 64 words of 64 bits (to 0x5FF)
+0x800   WEIGHTS      RW      kept        weight SRAM, 256 words of 64 bits (to 0xFFF)
 ======  ===========  ======  ==========  ============================================================
 
 The error counters are cleared by any write (RW1C here means a write of any value clears the whole counter).
 
-The SRAM windows map a 64-bit word to two 32-bit locations. In the weight window, address bits [10:3] give the
-word and bit 2 the half (0 for bits [31:0], 1 for bits [63:32]). In the phase window, bits [8:3] give the word
-and bit 2 the half, and addresses 0xA00 to 0xBFF are outside the map. A write changes only its own half.
+The SRAM windows map a 64-bit word to two 32-bit locations. In the weight window (0x800 to 0xFFF), address bits
+[10:3] give the word and bit 2 the half (0 for bits [31:0], 1 for bits [63:32]). In the phase window (0x400 to
+0x5FF), bits [8:3] give the word and bit 2 the half. Addresses 0x044 to 0x3FF and 0x600 to 0x7FF are outside the
+map. A write changes only its own half.
 
 Register changes in operation:
 
-- CTRL.WINDOW and PERIOD are read when a block is committed. A change of WINDOW clears the acquired flag.
+- CTRL.WINDOW and PERIOD are read when a block is committed, before its live update. A change of WINDOW clears
+  the acquired flag, so that block gets no live correction.
 - INIT_PHASE, INIT_FREQ and INIT_RATE are used only by CMD.LOAD_MODEL.
-- CMD.LOAD_MODEL sets the model to the start model, H to 0 and clears the acquired flag. It takes effect at
-  once when no block is open and no sequence runs, else when the current block's sequence ends.
+- CMD.LOAD_MODEL sets the model to the start model (INIT_* as they are then), H to 0, the partial sums to
+  zero, and clears the acquired flag. It takes effect at once when no block is open and no sequence runs.
+  Otherwise it waits for the end of the sequence of the next committed block. It changes neither the block
+  numbers, the slot ring, BLOCKS nor the error counters.
 - Clearing CTRL.ENABLE stops accepting symbols at once, and an open block waits.
 
 Shared resources

@@ -89,14 +89,16 @@ The history count ``H`` is the number of valid slots (0 to 56). It rises with ea
 saturates at 56. The window length ``N`` is 8, 16, 32 or 56 (CTRL.WINDOW = 0 to 3). Position ``k`` of the
 window is the ``k``-th newest committed block (position 0 is the newest).
 
-The window restarts when a block's effective gap exceeds the largest gap ``G_max = P * (4 + N) / 4``, where
+The window restarts when a block's effective gap is strictly greater than the largest gap ``G_max = P * (4 + N) / 4``, where
 ``P`` is the programmed nominal block period (PERIOD). The restart sets ``H`` to 1 (the new block) and clears
 the acquired flag. The model is held, not reset. The limit comes from the fixed weights: they assume blocks
 ``P`` apart, and a gap of ``D`` extra periods inside the window makes the fit read the slope ``1 + 1.5 D / N``
 times too large and the rate more. Above a factor of 2 the corrections diverge. With ``D`` at most ``N / 4`` the
 factor stays below 1.5 for the slope and near 1.5 for the rate. A frame header (``D`` = 0.55) is well inside
-the limit for every window. A change of CTRL.WINDOW is taken at the next committed block, and also clears the
-acquired flag.
+the limit for every window. The check uses ``N`` and ``P`` as read at the commit, and is not made for the first
+block after a reset or a model load. A change of CTRL.WINDOW is taken at the next committed block and also
+clears the acquired flag. Both a restart and a window change take effect before that block's live update, so
+it gets no live correction.
 
 Model and evaluation
 --------------------
@@ -135,7 +137,8 @@ Each symbol ``(i, q_in)`` is rotated by ``-theta``::
     y_q = q_in * c - i * s
 
 A lane adds its ``y`` over its symbols of the block (s25). The lane tree adds the lane sums (s28). This is the
-block sum ``(I, Q)``.
+block sum ``(I, Q)``. None of these sums can overflow, and neither can the s51 accumulators or the CORDIC's
+24-bit ``x`` and ``y``.
 
 CORDIC
 ------
@@ -169,14 +172,21 @@ the model's units::
     df   = Af >>> 7
     dr   = Ar >>> 4
 
-So ``wp`` has an LSB of 2^-19, ``wf`` of 2^-31 per symbol and ``wr`` of 2^-44 per symbol squared. At
-``P`` = 1,476 the largest weights of the 8-block window use 19 of the 20 magnitude bits. ``model/weights.py``
+So ``wp`` has an LSB of 2^-19, ``wf`` of 2^-31 per symbol and ``wr`` of 2^-44 per symbol squared. The weights
+are the exact least-squares solution rounded half away from zero, and positions ``k >= N`` are zero. At ``P`` =
+1,476 the largest frequency and rate weights of the 8-block window (545,601 and 672,924) use all 20 magnitude
+bits, so the weights fit only for ``P >= 1,183``. Each correction is reduced to 40 bits before it is used
+(``dphi`` modulo 2^40, ``df`` and ``dr`` wrapped to s40), and adding it to the rate wraps at s40. ``model/weights.py``
 computes them for a given ``P``.
 
 The residuals of the window come from the phase SRAM. Its word for slot ``j`` holds the block's time ``T`` in
-bits [31:0] and its residual ``e`` (s16) in bits [47:32]. While the acquired flag is clear the estimator
+bits [31:0] and its residual ``e`` (s16) in bits [47:32], and bits [63:48] are zero. The live update writes the
+whole word, and the pass rewrites only the residual. Parity errors are counted only for valid slots.
+
+While the acquired flag is clear the estimator
 unwraps the residuals from position 0 outwards, ``u[0] = e[0]`` and
-``u[k] = e[k] + 2^16 * ((u[k-1] - e[k] + 2^15) >>> 16)``, saturated to s24. Once acquired it takes them as
+``u[k] = e[k] + 2^16 * ((u[k-1] - e[k] + 2^15) >>> 16)``, saturated to s24 (the next step uses the saturated
+value). Sweep 1 uses ``H`` as it stands after the block's commit. Once acquired it takes them as
 they are (``u[k] = e[k]``), since each is then within half a cycle of the model in force. Unwrapping against
 the previous block in tracking would turn one noisy pair into a lasting one-cycle step, so it is used only to
 acquire.
