@@ -249,7 +249,7 @@ def check_registers():
     for addr, value in expected.items():
         if model.apb_read(addr) != (value, False):
             failures.append(f"reset value at {addr:#05x}: {model.apb_read(addr)}")
-    if model.apb_read(0x044) != (0, True) or not model.apb_write(0x044, 1) or model.apb_read(0xE00) != (0, True):
+    if model.apb_read(0x044) != (0, True) or not model.apb_write(0x044, 1) or model.apb_read(0x600) != (0, True):
         failures.append("access outside the map")
     model.apb_write(cm.WEIGHT_BASE + 8 * 255 + 4, 0x12345678)
     model.apb_write(cm.WEIGHT_BASE + 8 * 255, 0x9ABCDEF0)
