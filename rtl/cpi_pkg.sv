@@ -29,4 +29,13 @@ package cpi_pkg;
   localparam logic [1:0] KIND_BLOCK_SUM = 2'd1;
   localparam logic [1:0] KIND_REFINED_MODEL = 2'd2;
 
+  // control
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int GROUP_BITS = $clog2(LANE_SYMBOLS_PER_BLOCK);
+  localparam int SLOT_BITS = 6;
+  localparam int LANE_SYMBOL_BITS = 9;
+  localparam int BANK_ADDR_BITS = 8;
+  localparam int EVAL_STAGES = 6;
+  localparam logic [31:0] ID_VALUE = {16'h4D43, 8'h01, 8'(LANES)};
+
 endpackage
