@@ -140,8 +140,9 @@ Register changes in operation:
   the acquired flag, so that block gets no live correction.
 - INIT_PHASE, INIT_FREQ and INIT_RATE are used only by CMD.LOAD_MODEL.
 - CMD.LOAD_MODEL sets the model to the start model (INIT_* as they are then), H to 0, the partial sums to
-  zero, and clears the acquired flag. It takes effect at once when no block is open and no sequence runs.
-  Otherwise it waits for the end of the sequence of the next committed block. It changes neither the block
+  zero, and clears the acquired flag. It takes effect at once when no block is open and no sequence runs. If a
+  sequence runs and no block is open, it takes effect when that sequence ends. If a block is open, it waits for
+  the end of the sequence of the next block to be committed. It changes neither the block
   numbers, the slot ring, BLOCKS nor the error counters.
 - Clearing CTRL.ENABLE stops accepting symbols at once, and an open block waits.
 
@@ -159,7 +160,9 @@ Resets
 
 A core reset (``core_rst_n`` low) clears the history, the model, every register and counter, and the result
 queue. The weight SRAM keeps its contents, except the word being written in the cycle of the reset, which is
-undefined. While the core is in reset, ``pilot_ready`` and ``result_valid`` are low, and every APB access ends
+undefined. Around a core reset the response of a weight write does not tell whether it landed (it may end
+without an error and be lost, or end with ``apb_pslverr`` and have landed), so software reads the weights back
+after a core reset. While the core is in reset, ``pilot_ready`` and ``result_valid`` are low, and every APB access ends
 with ``apb_pslverr`` and has no effect. ``pilot_ready`` rises at the third ``core_clk`` edge after
 ``core_rst_n`` rises, so a symbol offered then is accepted, and the first committed block is number 0 with
 ``T = 0``. The first APB access after a core reset is served normally once the core has seen the request low,

@@ -226,8 +226,8 @@ A block goes through the steps below. The cycle counts are those of the RTL with
 The three records of a block leave in this order: live coefficients, live block sum, refined coefficients.
 While the sequence runs (from the edge that accepts the 36th symbol until sweep 2 ends), ``pilot_ready`` is
 low, so a block that starts early waits at its first symbol and no symbol is lost. The whole sequence takes
-about 590 cycles with 6 lanes and N = 56. The shortest block period that never stalls is given in the
-interface specification.
+518 cycles with 6 lanes and N = 56 (bench run ``test=workload``), so a block period of about 554 cycles is the
+shortest that never stalls. The interface specification guarantees 600 cycles.
 
 The live update budget is split as follows. The three spare cycles are kept for wire stages.
 
