@@ -1,7 +1,7 @@
-// Rotation of one pilot symbol by the lane phase.
+// Rotation of one pilot symbol by the lane phase, in two stages (products, then sums).
 // The table gives cosine and sine as magnitudes with signs, so we multiply by the magnitudes and fold the
-// signs into the sums: y = cn ? -u : u with u_i = i*|c| +- q*|s| and u_q = q*|c| -+ i*|s|, the inner sign
-// being negative when exactly one of c and s is. The accumulator applies the outer sign (negate_out).
+// signs into the sums: u_i = i*|c| + m*q*|s| and u_q = q*|c| - m*i*|s|, where m is -1 when exactly one of
+// c and s is negative. Then y = -u when c is negative, else u, and the accumulator applies that last sign.
 module cpi_cmul (
   input  logic               clk,
   input  logic               rst_n,

@@ -26,8 +26,9 @@ module cpi_cordic
     20'd652, 20'd326, 20'd163, 20'd81, 20'd41, 20'd20, 20'd10, 20'd5
   };
 
-  // Width of y after iteration i. With x below 3*2^20 + 16, |y| after iteration i >= 1 is at most
-  // x/2^(i-1) + i - 1 and never above 2^20, so the bits dropped here are copies of the sign.
+  // x and y are held narrower than the 24 bits of the arithmetic without changing any result. x never goes
+  // negative and stays below 3*2^20 + 16, so 22 bits hold it. |y| never exceeds 2^20, and after iteration
+  // i >= 1 it is at most x/2^(i-1) + i - 1, so y_bits(i) drops only copies of the sign.
   function automatic int y_bits(int iteration);
     longint bound;
     bound = 64'd1 << 20;
@@ -40,7 +41,7 @@ module cpi_cordic
     return $clog2(bound + 1) + 1;
   endfunction
 
-  // turn of z for a pair of iterations
+  // change of z over a pair of iterations
   function automatic logic [19:0] angle_step(int iteration, logic [1:0] negative);
     logic [19:0] first_step;
     logic [19:0] second_step;
@@ -170,7 +171,9 @@ module cpi_cordic
   end
 
   // e = wrap16((z + 8) >>> 4)
-  assign final_step = angle_step(2 * STAGES - 4, turn[STAGES-2]) + angle_step(2 * STAGES - 2, negative[STAGES-1]) + 20'd8;
+  assign final_step = angle_step(2 * STAGES - 4, turn[STAGES-2])
+                    + angle_step(2 * STAGES - 2, negative[STAGES-1])
+                    + 20'd8;
   assign final_angle = z[STAGES-2] + final_step;
 
   always_ff @(posedge cordic_clk or negedge rst_n) begin

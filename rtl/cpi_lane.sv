@@ -186,21 +186,23 @@ module cpi_lane
     end
   end
 
-  // symbol source
+  // oldest live symbol, and the stored half of this cycle
   assign waiting_valid = queued | (live_valid & ~live_first);
   assign waiting_entry = queued ? queue_head : live_entry;
   assign waiting_first = queued & queue_head[20];
   assign stored_valid = word_ready | second_ready;
   assign stored_half = second_ready ? read_word[41:21] : read_word[20:0];
   assign stored_first = second_ready ? second_first : word_first[0];
+
   // Stored halves come only in the pass and live symbols only outside it, so the source is chosen by the
   // local read pipeline and pass_mode is left to the checks.
   assign source_valid = stored_valid | waiting_valid;
   assign source_first = stored_valid ? stored_first : waiting_first;
   assign source_symbol = stored_valid ? stored_half[19:0] : waiting_entry[19:0];
 
-  // A first symbol goes only once its model is loaded. A stored half never waits, because the next half
-  // follows in the next cycle.
+  // A first symbol goes only once a model is pending. A stored half never waits, because the next half
+  // follows in the next cycle. Note that a model left pending by a block dropped before it reached this
+  // lane is taken by the next block's first symbol unless that block's load comes first.
   assign take = source_valid & (stored_valid | ~source_first | model_pending);
 
   // symbol count within the block

@@ -58,7 +58,6 @@ module cpi_ls
   output logic [63:0]            weight_word
 );
 
-  localparam logic [63:0] TIME_MASK = 64'h0000_0000_FFFF_FFFF;
   localparam logic [63:0] RESIDUAL_MASK = 64'h0000_FFFF_0000_0000;
   localparam logic [63:0] LOW_HALF = 64'h0000_0000_FFFF_FFFF;
   localparam logic [63:0] HIGH_HALF = 64'hFFFF_FFFF_0000_0000;
@@ -261,7 +260,7 @@ module cpi_ls
   logic [5:0]                  last_position;
   logic [5:0]                  window_length;
   logic [SWEEP_STAGES:1]       stage;
-  logic [SWEEP_STAGES:1]       stage_first;
+  logic [3:1]                  stage_first;
   logic [SWEEP_STAGES:1]       stage_last;
 
   always_comb begin
@@ -322,7 +321,7 @@ module cpi_ls
       stage_last <= '0;
     end else begin
       stage <= {stage[SWEEP_STAGES-1:1], sweep_read};
-      stage_first <= {stage_first[SWEEP_STAGES-1:1], sweep_read & (position == '0)};
+      stage_first <= {stage_first[2:1], sweep_read & (position == '0)};
       stage_last <= {stage_last[SWEEP_STAGES-1:1], sweep_read & (position == last_position)};
     end
   end
@@ -374,7 +373,8 @@ module cpi_ls
   assign eval_tau = tau;
 
   // ------------------------------------------------------------------
-  // multiply-accumulates, two stages of multiply and one of add
+  // Multiply-accumulates: one stage of partial products, then one three-input add of the two partial
+  // products and the running sum. The live update adds to the partial sums and writes the accumulator.
 
   logic                                   operand_valid;
   logic [1:0]                             operand_target;
@@ -411,12 +411,9 @@ module cpi_ls
   logic                                   product_last;
   logic [2:0][33:0]                       product_low;
   logic [2:0][32:0]                       product_high;
-  logic                                   sum_valid;
-  logic [1:0]                             sum_target;
-  logic                                   sum_last;
-  logic [2:0][44:0]                       product;
   logic [2:0][MAC_BITS-1:0]               accumulator;
   logic [2:0][MAC_BITS-1:0]               partial;
+  logic [2:0][MAC_BITS-1:0]               sum;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,10 +422,6 @@ module cpi_ls
       product_last <= 1'b0;
       product_low <= '0;
       product_high <= '0;
-      sum_valid <= 1'b0;
-      sum_target <= '0;
-      sum_last <= 1'b0;
-      product <= '0;
     end else begin
       product_valid <= operand_valid;
       product_target <= operand_target;
@@ -437,12 +430,13 @@ module cpi_ls
         product_low[n] <= $signed(weights[n]) * $signed({1'b0, operand[11:0]});
         product_high[n] <= $signed(weights[n]) * $signed(operand[23:12]);
       end
-      sum_valid <= product_valid;
-      sum_target <= product_target;
-      sum_last <= product_last;
-      for (int n = 0; n < 3; n++) begin
-        product[n] <= 45'($signed(product_low[n])) + {product_high[n], 12'b0};
-      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      sum[n] = ((product_target == TARGET_SWEEP1) ? accumulator[n] : partial[n])
+             + MAC_BITS'($signed(product_low[n])) + MAC_BITS'($signed({product_high[n], 12'b0}));
     end
   end
 
@@ -454,22 +448,18 @@ module cpi_ls
       sweep1_done <= 1'b0;
       sweep2_done <= 1'b0;
     end else begin
-      live_ready <= sum_valid & (sum_target == TARGET_LIVE);
-      sweep1_done <= sum_valid & (sum_target == TARGET_SWEEP1) & sum_last;
-      sweep2_done <= sum_valid & (sum_target == TARGET_SWEEP2) & sum_last;
-      for (int n = 0; n < 3; n++) begin
-        if (sweep1_start) begin
-          accumulator[n] <= '0;
-        end else if (sum_valid && sum_target == TARGET_LIVE) begin
-          accumulator[n] <= MAC_BITS'($signed(product[n])) + partial[n];
-        end else if (sum_valid && sum_target == TARGET_SWEEP1) begin
-          accumulator[n] <= MAC_BITS'($signed(product[n])) + accumulator[n];
-        end
-        if (sweep2_start) begin
-          partial[n] <= '0;
-        end else if (sum_valid && sum_target == TARGET_SWEEP2 && partial_on) begin
-          partial[n] <= MAC_BITS'($signed(product[n])) + partial[n];
-        end
+      live_ready <= product_valid & (product_target == TARGET_LIVE);
+      sweep1_done <= product_valid & (product_target == TARGET_SWEEP1) & product_last;
+      sweep2_done <= product_valid & (product_target == TARGET_SWEEP2) & product_last;
+      if (sweep1_start) begin
+        accumulator <= '0;
+      end else if (product_valid && product_target != TARGET_SWEEP2) begin
+        accumulator <= sum;
+      end
+      if (sweep2_start) begin
+        partial <= '0;
+      end else if (product_valid && product_target == TARGET_SWEEP2 && partial_on) begin
+        partial <= sum;
       end
     end
   end

@@ -1,8 +1,9 @@
-// Evaluates the phase model at a time offset tau, one evaluation per cycle in six register stages:
-// r*tau (two stages), f + h and f(tau), tau*(f + h) (two stages), then phi(tau). Each multiplier is split at
-// bit 14 of tau into two partial products that the next stage adds. Only tau and the results travel down the
-// pipeline: phi, f and r must hold from in_valid until out_valid, which they do because every caller changes
-// them only between runs of evaluations.
+// Evaluates the phase model at a time offset tau, one evaluation per cycle in four register stages:
+// partial products of r*tau, then f + h and f(tau), partial products of tau*(f + h), then phi(tau). Each
+// multiplier is split at bit 14 of tau, and the next stage adds its two partial products together with f or
+// phi in one three-input adder. Adding f pre-shifted by 17 (or 16) before the shift is exact, because those
+// low bits of f<<17 are zero. Only tau and the results travel down the pipeline: phi, f and r must hold from
+// in_valid until out_valid, which they do because every caller changes them only between runs.
 module cpi_model_eval
   import cpi_pkg::*;
 (
@@ -21,15 +22,16 @@ module cpi_model_eval
   localparam int LOW_BITS = 14;
   localparam int HIGH_BITS = TAU_BITS - LOW_BITS;
   localparam int RT_BITS = MODEL_BITS + 17;
+  localparam int HIGH_KEEP = MODEL_BITS - LOW_BITS;
 
   logic [EVAL_STAGES-1:1] valid;
 
   // stage 1, partial products of r*tau
-  logic signed [MODEL_BITS+LOW_BITS:0]     rt_low_product;
-  logic signed [MODEL_BITS+HIGH_BITS-1:0]  rt_high_product;
-  logic signed [MODEL_BITS+LOW_BITS:0]     rt_low;
-  logic        [RT_BITS-LOW_BITS-1:0]      rt_high;
-  logic        [TAU_BITS-1:0]              tau_1;
+  logic signed [MODEL_BITS+LOW_BITS:0]    rt_low_product;
+  logic signed [MODEL_BITS+HIGH_BITS-1:0] rt_high_product;
+  logic signed [MODEL_BITS+LOW_BITS:0]    rt_low;
+  logic        [RT_BITS-LOW_BITS-1:0]     rt_high;
+  logic        [TAU_BITS-1:0]             tau_1;
 
   assign rt_low_product = $signed(in_rate) * $signed({1'b0, in_tau[LOW_BITS-1:0]});
   assign rt_high_product = $signed(in_rate) * $signed(in_tau[TAU_BITS-1:LOW_BITS]);
@@ -46,86 +48,58 @@ module cpi_model_eval
     end
   end
 
-  // stage 2, r*tau, bits [56:16] kept
-  logic [RT_BITS-1:0] rt_sum;
-  logic [RT_BITS-1:16] rt;
-  logic [TAU_BITS-1:0] tau_2;
-
-  assign rt_sum = RT_BITS'(rt_low) + {rt_high, LOW_BITS'(0)};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rt <= '0;
-      tau_2 <= '0;
-    end else begin
-      rt <= rt_sum[RT_BITS-1:16];
-      tau_2 <= tau_1;
-    end
-  end
-
-  // stage 3, f + h and f(tau)
+  // stage 2, f + (r*tau >>> 17) and f + (r*tau >>> 16)
+  logic [RT_BITS-1:0]    rt_freq_h;
+  logic [RT_BITS-2:0]    rt_freq_t;
   logic [MODEL_BITS-1:0] freq_h;
-  logic [MODEL_BITS-1:0] freq_3;
-  logic [TAU_BITS-1:0]   tau_3;
+  logic [MODEL_BITS-1:0] freq_2;
+  logic [TAU_BITS-1:0]   tau_2;
+
+  assign rt_freq_h = RT_BITS'(rt_low) + {rt_high, LOW_BITS'(0)} + {in_freq, 17'b0};
+  assign rt_freq_t = (RT_BITS - 1)'(rt_low) + {rt_high[RT_BITS-LOW_BITS-2:0], LOW_BITS'(0)} + {in_freq, 16'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_h <= '0;
-      freq_3 <= '0;
-      tau_3 <= '0;
+      freq_2 <= '0;
+      tau_2 <= '0;
     end else begin
-      freq_h <= in_freq + rt[RT_BITS-1:17];
-      freq_3 <= in_freq + rt[RT_BITS-2:16];
-      tau_3 <= tau_2;
+      freq_h <= rt_freq_h[RT_BITS-1:17];
+      freq_2 <= rt_freq_t[RT_BITS-2:16];
+      tau_2 <= tau_1;
     end
   end
 
-  // stage 4, partial products of tau*(f + h), modulo 2^40
-  localparam int HIGH_KEEP = MODEL_BITS - LOW_BITS;
+  // stage 3, partial products of tau*(f + h), modulo 2^40
+  logic [MODEL_BITS+LOW_BITS-1:0]      pt_low_product;
+  logic signed [HIGH_KEEP+HIGH_BITS:0] pt_high_product;
+  logic [MODEL_BITS-1:0]               pt_low;
+  logic [HIGH_KEEP-1:0]                pt_high;
+  logic [MODEL_BITS-1:0]               freq_3;
 
-  logic [MODEL_BITS+LOW_BITS-1:0]        pt_low_product;
-  logic signed [HIGH_KEEP+HIGH_BITS:0]   pt_high_product;
-  logic [MODEL_BITS-1:0]                 pt_low;
-  logic [HIGH_KEEP-1:0]                  pt_high;
-  logic [MODEL_BITS-1:0]                 freq_4;
-
-  assign pt_low_product = freq_h * tau_3[LOW_BITS-1:0];
-  assign pt_high_product = $signed({1'b0, freq_h[HIGH_KEEP-1:0]}) * $signed(tau_3[TAU_BITS-1:LOW_BITS]);
+  assign pt_low_product = freq_h * tau_2[LOW_BITS-1:0];
+  assign pt_high_product = $signed({1'b0, freq_h[HIGH_KEEP-1:0]}) * $signed(tau_2[TAU_BITS-1:LOW_BITS]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pt_low <= '0;
       pt_high <= '0;
-      freq_4 <= '0;
+      freq_3 <= '0;
     end else begin
       pt_low <= pt_low_product[MODEL_BITS-1:0];
       pt_high <= pt_high_product[HIGH_KEEP-1:0];
-      freq_4 <= freq_3;
+      freq_3 <= freq_2;
     end
   end
 
-  // stage 5, tau*(f + h)
-  logic [MODEL_BITS-1:0] pt;
-  logic [MODEL_BITS-1:0] freq_5;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pt <= '0;
-      freq_5 <= '0;
-    end else begin
-      pt <= pt_low + {pt_high, LOW_BITS'(0)};
-      freq_5 <= freq_4;
-    end
-  end
-
-  // stage 6, phi(tau)
+  // stage 4, phi + tau*(f + h)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_phase <= '0;
       out_freq <= '0;
     end else begin
-      out_phase <= in_phase + pt;
-      out_freq <= freq_5;
+      out_phase <= in_phase + pt_low + {pt_high, LOW_BITS'(0)};
+      out_freq <= freq_3;
     end
   end
 

@@ -69,8 +69,6 @@ module cpi_regs
     DONE
   } state_t;
 
-  localparam int LAST_REGISTER = 16;
-
   state_t      state;
   logic        request_sync;
   logic        request_seen;
@@ -197,7 +195,7 @@ module cpi_regs
         end
         ACCESS: begin
           access_count <= access_count + 1'b1;
-          if (write_copy || access_count == 2'd3) begin
+          if (write_copy ? access_count == 2'd1 : access_count == 2'd3) begin
             acknowledge <= 1'b1;
             state <= DONE;
           end
@@ -220,7 +218,8 @@ module cpi_regs
   assign ram_wdata = wdata_copy;
 
   // Read data, held while the acknowledge is high. A register read is taken at the decode, an SRAM read
-  // from the estimator's read register four cycles after the request.
+  // from the estimator's read register four cycles after the request. An SRAM write is acknowledged only
+  // after the macro has sampled it, so a core reset after the acknowledge cannot lose it.
   always_ff @(posedge clk) begin
     if (state == DECODE && !(in_phases || in_weights)) begin
       read_data <= (write_copy || !in_registers) ? '0 : register_value;
@@ -229,7 +228,7 @@ module cpi_regs
       read_data <= in_phases ? (ram_half ? phase_word[63:32] : phase_word[31:0])
                              : (ram_half ? weight_word[63:32] : weight_word[31:0]);
       read_error <= 1'b0;
-    end else if (state == ACCESS && write_copy) begin
+    end else if (state == ACCESS && write_copy && access_count == 2'd1) begin
       read_data <= '0;
       read_error <= 1'b0;
     end

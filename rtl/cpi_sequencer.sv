@@ -89,10 +89,10 @@ module cpi_sequencer
   localparam int SPB = LANE_SYMBOLS_PER_BLOCK;
   localparam int LAST_SLOT = HISTORY_BLOCKS - 1;
 
-  // The slot evaluated in pass cycle 36/LANES*j is loaded into the lanes seven cycles later. Bank reads
-  // start so that the slot's first symbol reaches the lanes' symbol stage three cycles after that load, and
-  // the next load comes three (six at four lanes) cycles after the first symbol took the model.
-  localparam int PASS_READ_START = 5;
+  // The slot evaluated in pass cycle 36/LANES*j is loaded into the lanes EVAL_STAGES + 1 cycles later. Bank
+  // reads start so that the slot's first symbol reaches the lanes' symbol stage three cycles after that load,
+  // and the next load comes three (six at four lanes) cycles after the first symbol took the model.
+  localparam int PASS_READ_START = EVAL_STAGES - 1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -437,7 +437,8 @@ module cpi_sequencer
   end
 
   // Stored symbols enter the lanes' symbol stage four and five cycles after rd_en, and the lanes' parity
-  // flags follow in the same cycles, so both are counted from this delay line.
+  // flags follow in the same cycles, so both are counted from this delay line. The cycle count restarts at
+  // the first stored symbol, so between passes it holds the last one.
   logic [5:1]           read_delay;
   logic                 dechirp;
   logic [3:0]           dechirp_place;
@@ -460,11 +461,10 @@ module cpi_sequencer
     end else begin
       read_delay <= {read_delay[4:1], rd_en};
       if (state == LIVE) begin
-        pass_cycles <= '0;
         dechirp_place <= '0;
         dechirp_slot <= '0;
       end else if (dechirp) begin
-        pass_cycles <= pass_cycles + 1'b1;
+        pass_cycles <= (dechirp_slot == '0 && dechirp_place == '0) ? 16'd1 : pass_cycles + 1'b1;
         dechirp_place <= (dechirp_place == 4'(SPB - 1)) ? '0 : dechirp_place + 1'b1;
         if (dechirp_place == 4'(SPB - 1)) begin
           dechirp_slot <= dechirp_slot + 1'b1;

@@ -27,12 +27,21 @@ module cpi_sram_64x64 (
     end
   end
 
-  // address, data and mask have no reset
+  // Address, data and mask have no reset and load only with their access. The
+  // enables also keep synthesis from merging equal registers of several banks,
+  // which would leave one register driving macros far apart.
   always_ff @(posedge clk) begin
-    write_q <= write;
-    addr_q <= addr;
-    wdata_q <= wdata;
-    wmask_q <= wmask;
+    if (req) begin
+      write_q <= write;
+      addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req && write) begin
+      wdata_q <= wdata;
+      wmask_q <= wmask;
+    end
   end
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
