@@ -30,14 +30,15 @@ R16 come from a second reading of the plan.
        wrong.
      - medium
      - Lanes load at every block start, and the sequence has a pass-start and a drain step. The interface
-       specification gives 600 cycles as the stall-free block period.
-     - ``test=workload`` at 600 cycles with ``pilot_ready`` never low at a start, ``test=short_period`` at 540
+       specification gives 760 cycles (4 lanes) as the stall-free block period.
+     - ``test=workload`` at 760 cycles with ``pilot_ready`` never low at a start, ``test=short_period`` at 684
        cycles with stalls and no symbol lost
    * - R3
      - "Nearest 31,000" could pick 5 lanes (2016 undivided) or 7 to 8 lanes (four banks in a row do not fit
        the core width).
      - medium
-     - ``LANES`` is 6 or 4 only.
+     - ``LANES`` is 6 or 4 only. The trial synthesis gave 70,462 cells at 6 lanes and 57,088 at 4, so 4 was
+       chosen as the nearer to 31,000.
      - trial synthesis record in ``runs/`` with the count by unit and the choice
    * - R4
      - Weight and phase SRAMs standing upright in an east column do not fit the core height, and upright

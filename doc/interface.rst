@@ -63,8 +63,8 @@ Framing:
 - The symbols of a dropped block are written into the slot of the next block number, where the block that
   commits next overwrites them.
 
-With symbols offered back to back, a block period of 600 core cycles or more (from one accepted start symbol
-to the next) never stalls at 6 lanes and N = 56. A shorter period holds the next start symbol with
+With symbols offered back to back, a block period of 760 core cycles or more (from one accepted start symbol
+to the next) never stalls at 4 lanes, whatever the window (600 cycles with 6 lanes). A shorter period holds the next start symbol with
 ``pilot_ready`` low until the sequence ends, and loses nothing.
 
 Result link
@@ -104,7 +104,7 @@ address outside the map reads 0, ignores a write and responds with ``apb_pslverr
 ======  ===========  ======  ==========  ============================================================
 offset  name         access  reset       fields
 ======  ===========  ======  ==========  ============================================================
-0x000   ID           RO      0x4D430106  [31:16] 0x4D43, [15:8] version 1, [7:0] LANES (6)
+0x000   ID           RO      0x4D430104  [31:16] 0x4D43, [15:8] version 1, [7:0] LANES (4)
 0x004   CTRL         RW      0x00000007  [0] ENABLE, [2:1] WINDOW (N = 8, 16, 32, 56)
 0x008   PERIOD       RW      0x000005C4  [15:0] nominal block period ``P`` in symbols (1,476)
 0x00C   INIT_PHASE   RW      0x00000000  start model phase, bits [39:8]

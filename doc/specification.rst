@@ -25,7 +25,8 @@ holds the model, evaluates it at each block's start time, loads it into the lane
 its sequence. Results leave on the east port through a four-record queue (``cpi_result_out``). The APB port
 (``cpi_apb_bridge``, ``cpi_regs``) runs on its own clock.
 
-``LANES`` is 6 (the only other supported value is 4). With 6 lanes each lane takes 6 symbols of a block.
+``LANES`` is 4, chosen from the trial synthesis (the only other supported value is 6). With 4 lanes each lane
+takes 9 symbols of a block, and a bank word can hold the last symbol of one block and the first of the next.
 
 Number formats
 --------------
@@ -194,7 +195,8 @@ acquire.
 Sequence of a block
 -------------------
 
-A block goes through the steps below. The cycle counts are those of the RTL with 6 lanes and N = 56.
+A block goes through the steps below. The cycle counts are those of the RTL with 4 lanes and N = 56, counted
+from the edge that accepts the 36th symbol.
 
 1. Live block. The start symbol's effective gap gives ``tau`` of the new block. The sequencer evaluates the
    model there, and each lane loads its start values. Every accepted symbol is written to its bank and
@@ -207,16 +209,16 @@ A block goes through the steps below. The cycle counts are those of the RTL with
    evaluated model unchanged. Either way the model is now referred to the new block (``T_ref = T``). The
    block's time and residual are written to the phase SRAM, and the live coefficient and live block-sum
    records are queued.
-3. Pass start (about 15 cycles). The first bank words are read and the first slot's model is evaluated.
-4. Pass, 2016 / LANES cycles (336). Each lane reads its bank every second cycle and dechirps one stored symbol
+3. Pass start (8 cycles). The first bank words are read and the first slot's model is evaluated.
+4. Pass, 2016 / LANES cycles (504). Each lane reads its bank every second cycle and dechirps one stored symbol
    a cycle, slot 0 to slot 55 in order. Every slot is dechirped under the model evaluated at its own time
    (``tau = T_slot - T_ref``), and the CORDIC writes its residual into the phase SRAM. All 56 slots are
    processed whatever ``H``; the estimator ignores slots that are not valid.
-5. Drain (about 16 cycles). The tree and CORDIC empty.
-6. Sweep 1 (N + about 10 cycles). If ``H >= N`` the correction over positions 0 to N - 1 is added to the model
+5. Drain (17 cycles). The tree and CORDIC empty.
+6. Sweep 1 (N + 7 cycles). If ``H >= N`` the correction over positions 0 to N - 1 is added to the model
    and the acquired flag is set. Otherwise the model is unchanged. The refined coefficient record is queued in
    either case.
-7. Sweep 2 (N + about 10 cycles). If the acquired flag is set, the residuals of sweep 1 (``u[k]``, unwrapped
+7. Sweep 2 (N + 11 cycles). If the acquired flag is set, the residuals of sweep 1 (``u[k]``, unwrapped
    if sweep 1 unwrapped them) are taken again against the refined model,
    ``u2[k] = wrap16(u[k] - (c(tau_k) >>> 24))``. Here ``c(tau)`` is the phase of the correction
    ``(dphi, df, dr)`` of sweep 1 evaluated at ``tau_k = T_k - T_ref`` by the model formula, read as a signed
@@ -226,8 +228,8 @@ A block goes through the steps below. The cycle counts are those of the RTL with
 The three records of a block leave in this order: live coefficients, live block sum, refined coefficients.
 While the sequence runs (from the edge that accepts the 36th symbol until sweep 2 ends), ``pilot_ready`` is
 low, so a block that starts early waits at its first symbol and no symbol is lost. The whole sequence takes
-518 cycles with 6 lanes and N = 56 (bench run ``test=workload``), so a block period of about 554 cycles is the
-shortest that never stalls. The interface specification guarantees 600 cycles.
+678 cycles with 4 lanes and N = 56 (510 with 6 lanes), so a block period of 714 cycles (546 with 6 lanes) is
+the shortest that never stalls. The interface specification guarantees 760 cycles (600 with 6 lanes).
 
 The live update budget is split as follows. The three spare cycles are kept for wire stages.
 

@@ -159,7 +159,7 @@ def top32(value):
 class CpiModel:
     """Register state, framing and block sequence of marfik_cpi, one accepted symbol at a time."""
 
-    def __init__(self, lanes=6):
+    def __init__(self, lanes=4):
         if lanes not in (4, 6):
             raise ValueError("LANES must be 4 or 6")
         self.lanes = lanes
@@ -470,7 +470,7 @@ class CpiModel:
         }
 
 
-def run_case(config, symbols, between=(), lanes=6, model=None):
+def run_case(config, symbols, between=(), lanes=4, model=None):
     """Run one case: config is [(addr, data)], symbols [(start, gap, i, q)], between [(start_index, addr, data)]."""
     model = model or CpiModel(lanes)
     for addr, data in config:

@@ -243,9 +243,9 @@ def check_corrupted_case(name="after_reset"):
 
 # register behaviour
 def check_registers():
-    model = cm.CpiModel(6)
+    model = cm.CpiModel(4)
     failures = []
-    expected = {cm.ADDR_ID: 0x4D430106, cm.ADDR_CTRL: 7, cm.ADDR_PERIOD: 0x5C4, cm.ADDR_STATUS: 0, cm.ADDR_CMD: 0}
+    expected = {cm.ADDR_ID: 0x4D430104, cm.ADDR_CTRL: 7, cm.ADDR_PERIOD: 0x5C4, cm.ADDR_STATUS: 0, cm.ADDR_CMD: 0}
     for addr, value in expected.items():
         if model.apb_read(addr) != (value, False):
             failures.append(f"reset value at {addr:#05x}: {model.apb_read(addr)}")

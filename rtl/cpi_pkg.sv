@@ -1,7 +1,7 @@
 package cpi_pkg;
 
   // sizing
-  localparam int LANES = 6;
+  localparam int LANES = 4;
   localparam int BLOCK_SYMBOLS = 36;
   localparam int HISTORY_BLOCKS = 56;
   localparam int LANE_SYMBOLS_PER_BLOCK = BLOCK_SYMBOLS / LANES;

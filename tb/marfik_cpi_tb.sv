@@ -33,7 +33,7 @@ module marfik_cpi_tb;
   localparam logic [11:0] PHASE_BASE = 12'h400;
   localparam logic [11:0] WEIGHT_BASE = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D430106;
+  localparam logic [31:0] ID_VALUE = 32'h4D430104;
   localparam logic [31:0] CTRL_RESET = 32'h00000007;
   localparam logic [31:0] PERIOD_RESET = 32'h000005C4;
 
@@ -1161,14 +1161,22 @@ module marfik_cpi_tb;
   // ------------------------------------------------------------------
   // runs on whole cases
 
+  // shortest block period that never stalls, by lane count
+  function automatic int stall_free_period(input logic [7:0] lanes);
+    return (lanes == 8'd4) ? 760 : 600;
+  endfunction
+
   task automatic run_workload();
     logic [31:0] id;
     logic [31:0] pass_cycles;
+    int period;
     load_step("workload");
-    extend_watchdog(case_time_ns(600) + 100000.0);
     replay_config(1'b0);
+    reg_read(REG_ID, id);
+    period = stall_free_period(id[7:0]);
+    extend_watchdog(case_time_ns(period) + 100000.0);
     start_compare();
-    drive_case(OFFER_PERIOD, 600, 0, 1'b1);
+    drive_case(OFFER_PERIOD, period, 0, 1'b1);
     shared_step(STEP_FINISH);
     if (scheduled_starts == 0) fail("no start symbol was offered at the block period");
     shared_step(STEP_COUNTERS);
@@ -1219,16 +1227,20 @@ module marfik_cpi_tb;
   endtask
 
   task automatic run_short_period();
+    logic [31:0] id;
+    int period;
     load_step("short_period");
-    extend_watchdog(case_time_ns(700) + 100000.0);
     replay_config(1'b0);
+    reg_read(REG_ID, id);
+    period = stall_free_period(id[7:0]) * 9 / 10;
+    extend_watchdog(case_time_ns(period + 160) + 100000.0);
     start_compare();
-    drive_case(OFFER_PERIOD, 540, 0, 1'b0);
+    drive_case(OFFER_PERIOD, period, 0, 1'b0);
     shared_step(STEP_FINISH);
     shared_step(STEP_COUNTERS);
-    $display("short_period: %0d of %0d start symbols offered at 540 cycles met pilot_ready low", stalled_starts,
-             scheduled_starts);
-    if (stalled_starts == 0) fail("no start symbol was held at a block period of 540 cycles");
+    $display("short_period: %0d of %0d start symbols offered at %0d cycles met pilot_ready low", stalled_starts,
+             scheduled_starts, period);
+    if (stalled_starts == 0) fail($sformatf("no start symbol was held at a block period of %0d cycles", period));
   endtask
 
   task automatic run_headers();

@@ -1,0 +1,100 @@
+Stage margins
+=============
+
+Every stage of the flow times the design with less information than sign-off
+has. Synthesis knows no wires, placement knows no clock tree, and global
+routing knows the route guides but not the final wires. We give each stage a
+setup margin: the distance within which its slack on the worst 1% of endpoints
+must lie from the extracted sign-off slack. Where a stage reads optimistic, the
+flow repairs it to at least its margin, so that the design still closes once
+the missing effects arrive. The figures stand in ``tech/stage_margins.csv``.
+
+They are estimates. No routed and extracted run of this block exists yet, so
+none of them has been correlated. The first signed-off run records each stage's
+worst-1% slack beside the sign-off slack, and the table is then set from those
+figures.
+
+Wire model before routing
+-------------------------
+
+Placement and global routing estimate wires with the per-layer values of
+``tech/layer_rc.tcl``, which ``tech/setup.py`` derives from the kit's OpenRCX
+rules. For each layer it takes the table of a minimum-width wire between the
+layers below and above (Metal1 over the substrate, Metal5 with nothing above),
+and weights the capacitance at one, two, three and more tracks of spacing by
+the chance that a neighbouring track is taken. That chance is an assumed track
+occupancy, between 0.3 and 0.5 on Metal2 to Metal5 for a block at 53%
+utilization. Resistance comes from the same rules (0.44 ohm/um on Metal2 to
+Metal5), and each via is the 20 ohm of the technology LEF, which is what
+OpenRCX uses. A routed Metal3 wire then has about 0.21 fF/um.
+
+The platform's own values, fitted to other designs, put 2.5 ohm/um on Metal2
+and almost no capacitance on Metal1. Our values follow the rules that sign-off
+extracts with, so the wire part of the placement and route estimates should
+carry little bias. The requirement is agreement with OpenRCX within 5% per
+layer on this block's routed nets; ``openroad -python tech/setup.py correlate``
+measures that by a least-squares fit of each net's extracted capacitance and resistance
+over its wire length per layer.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - Stage reads
+     - Repaired to (ns)
+   * - synthesis
+     - 1.20
+     - optimistic
+     - 1.20
+   * - placement
+     - 0.50
+     - optimistic
+     - 0.50
+   * - clock tree
+     - 0.40
+     - optimistic
+     - 0.60
+   * - global route
+     - 0.60
+     - pessimistic
+     - 0.00
+
+Synthesis sees ideal clocks and no wires, and its flip-flops have no scan mux
+yet. The longest register-to-register wires, the model broadcast and the lane
+tree, take about 0.7 ns at the slow corner for 1.8 mm of Metal3. The scan mux
+costs each path about 0.18 ns at the slow corner, and the tree's skew between
+gated and free branches is a further 0.15 to 0.3 ns. Together these make
+about 1.2 ns, which is one sixth of the 7.142 ns period.
+
+Placement adds the wires and the scan flops, but still has ideal clocks. What
+remains is the skew (0.15 to 0.3 ns) and the difference between Steiner trees
+and routed wires, which are 10 to 15% longer and carry vias of 20 ohm. On a
+path with 2 ns of wire delay that is another 0.2 to 0.3 ns, so we take 0.5 ns.
+
+After the clock tree the clocks are real, but the wires are still estimated
+from placement, so about 0.4 ns is left. On IHP, setup has been seen to read
+about 0.6 ns worse at global route than after the tree, and better again once
+extracted. Repair at global route is slow, so the flow repairs at the clock
+tree stage to 0.6 ns of slack (``MARFIK_CTS_SETUP_MARGIN`` in
+``flow/config.mk``), and global route then only needs to reach zero.
+
+Global route reads pessimistic by up to that same 0.6 ns. With the rule-based
+layer values the gap should be smaller than it was with the platform's values,
+and the first correlated run is expected to bring this margin down.
+
+The SRAM clock pins are to be clocked about 0.7 ns ahead of the registers
+around them. Before the tree exists every stage misses that offset, which
+helps the SRAM read paths and hurts the paths into the SRAMs. Those endpoints
+are judged at the clock tree stage and later, and are left out of the margins
+of synthesis and placement.
+
+Hold
+----
+
+The flow repairs hold at both corners with a margin of 0.03 ns
+(``HOLD_SLACK_MARGIN``), on top of the 0.05 ns of hold uncertainty in the
+constraints.
