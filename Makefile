@@ -3,19 +3,23 @@ SHELL := /bin/bash
 CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases check-cases bench function early floorplan-check signoff views clean
+.PHONY: all test cases check-cases bench function early signoff views clean
 
 all: views
 
 # test command of the README and CI
-test: check-cases function place-ci early floorplan-check
+test: check-cases function flow-ci early
 
 # reference model cases
 cases:
 	python3 model/gen_cases.py
 
+# the committed cases must be what the model gives now
 check-cases:
-	python3 model/gen_cases.py --check
+	python3 model/test_model.py
+	rm -rf build/cases-check
+	python3 model/gen_cases.py --out build/cases-check > /dev/null
+	diff -r tests/cases build/cases-check
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -23,11 +27,8 @@ bench:
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
 
-early: place-ci
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
-
-floorplan-check: place-ci
-	python3 scripts/check_floorplan.py $(PLACED_ODB)
+early: flow-ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)

@@ -19,22 +19,31 @@ Wire model before routing
 
 Placement and global routing estimate wires with the per-layer values of
 ``tech/layer_rc.tcl``, which ``tech/setup.py`` derives from the kit's OpenRCX
-rules. For each layer it takes the table of a minimum-width wire between the
-layers below and above (Metal1 over the substrate, Metal5 with nothing above),
-and weights the capacitance at one, two, three and more tracks of spacing by
-the chance that a neighbouring track is taken. That chance is an assumed track
-occupancy, between 0.3 and 0.5 on Metal2 to Metal5 for a block at 53%
-utilization. Resistance comes from the same rules (0.44 ohm/um on Metal2 to
-Metal5), and each via is the 20 ohm of the technology LEF, which is what
-OpenRCX uses. A routed Metal3 wire then has about 0.21 fF/um.
+rules. For each layer it takes the table of a minimum-width wire over the
+routed layer below (over the substrate for Metal2, since OpenRCX does not see
+the cells' own Metal1), and weights the capacitance at one, two, three and more
+tracks of spacing by the chance that a neighbouring track is taken. That track
+occupancy is the one parameter per layer. Resistance comes from the same rules
+(0.44 ohm/um on Metal2 to Metal5), and each via is the 20 ohm of the technology
+LEF, which is what OpenRCX uses.
 
-The platform's own values, fitted to other designs, put 2.5 ohm/um on Metal2
-and almost no capacitance on Metal1. Our values follow the rules that sign-off
-extracts with, so the wire part of the placement and route estimates should
-carry little bias. The requirement is agreement with OpenRCX within 5% per
-layer on this block's routed nets; ``openroad -python tech/setup.py correlate``
-measures that by a least-squares fit of each net's extracted capacitance and resistance
-over its wire length per layer.
+The occupancies (0.13, 0.23, 0.25 and 0.55 on Metal2 to Metal5) were fitted to
+a routed and extracted trial of this floorplan and flow, so the capacitance
+agrees with that trial by construction. Resistance needed no fit and agreed
+within 2% on every layer. Long buses run side by side on Metal5, which is why
+its occupancy is high. The first derivation, with every wire between the
+layers below and above and an assumed occupancy of 0.3 to 0.5, read 40 to 90%
+high on Metal2 to Metal4 against the same trial. The
+requirement is agreement within 5% per layer on this block's own routed nets.
+``openroad -python tech/setup.py correlate --odb ROUTED.odb --spef ROUTED.spef``
+measures that by a least-squares fit of each net's extracted capacitance and
+resistance over its wire length per layer, and prints the occupancy that fits
+each layer, which then goes into ``tech/setup.py``.
+
+Per net, the table read 14% below extraction in the trial, because the vias
+and the short pin connections carry capacitance that a length-based estimate
+leaves out. The platform's own values, fitted to other designs, put 2.5 ohm/um
+on Metal2, six times the rules' figure.
 
 Margins
 -------
@@ -84,7 +93,8 @@ tree stage to 0.6 ns of slack (``MARFIK_CTS_SETUP_MARGIN`` in
 
 Global route reads pessimistic by up to that same 0.6 ns. With the rule-based
 layer values the gap should be smaller than it was with the platform's values,
-and the first correlated run is expected to bring this margin down.
+and the 14% of per-net capacitance that they leave out pulls the other way, so
+the first correlated run is expected to bring this margin down.
 
 The SRAM clock pins are to be clocked about 0.7 ns ahead of the registers
 around them. Before the tree exists every stage misses that offset, which

@@ -1,0 +1,119 @@
+# Implementation flow of marfik_cpi: synthesis, floorplan and placement in ORFS.
+# Each stage runs again when the content of its inputs changes: its stamp holds
+# a hash of its files, its settings and the stage before, and is rewritten only
+# when that hash changes.
+
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+FLOW_WORK ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_RTL_INCLUDES = $(wildcard $(FLOW_ROOT)/rtl/*.svh)
+FLOW_CORE_HEIGHT ?=
+
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/marfik_cpi/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/marfik_cpi/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/marfik_cpi/base
+FLOW_PLAN = $(abspath $(FLOW_WORK))/plan
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))" MARFIK_PLAN=$(FLOW_PLAN)
+FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc)) $(FLOW_DIR)/marfik_cpi.flow.sdc
+FLOW_NETLIST_INPUTS = $(FLOW_RTL) $(FLOW_RTL_INCLUDES) $(FLOW_ROOT)/tech/cells_dont_use.txt $(FLOW_DIR)/config.mk
+FLOW_SYNTH_INPUTS = $(FLOW_CONSTRAINTS)
+FLOW_PLAN_INPUTS = $(FLOW_DIR)/floorplan.py
+FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,make_tracks.tcl fastroute.tcl scan_swap.tcl macro_place.tcl pdn.tcl) \
+  $(addprefix $(FLOW_ROOT)/tech/,layer_rc.tcl cells_fill.txt)
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
+FLOW_CHECK_INPUTS = $(addprefix $(FLOW_DIR)/,check_constraints.tcl check_grid.tcl) $(FLOW_ROOT)/scripts/check_floorplan.py
+
+# $(1) stage, $(2) files, $(3) settings, $(4) stage before, $(5) result that must exist
+define flow-stamp
+$(FLOW_STAMPS)/$(1).hash: flow-always $(if $(4),$(FLOW_STAMPS)/$(4).hash)
+	@mkdir -p $(FLOW_STAMPS)
+	@{ cat /dev/null $(2) | sha256sum; echo '$(3)'; cat $(if $(4),$(FLOW_STAMPS)/$(4).hash,/dev/null); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@test -f $(5) || rm -f $(FLOW_STAMPS)/$(1).done
+endef
+
+.PHONY: flow-always flow-synth flow-floorplan flow-global-place flow-place flow-check flow-ci flow-clean
+
+$(eval $(call flow-stamp,netlist,$(FLOW_NETLIST_INPUTS),$(abspath $(FLOW_RTL)),,$(FLOW_RESULTS)/1_2_yosys.v))
+$(eval $(call flow-stamp,synth,$(FLOW_SYNTH_INPUTS),,netlist,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow-stamp,plan,$(FLOW_PLAN_INPUTS),$(FLOW_CORE_HEIGHT),synth,$(FLOW_PLAN)/floorplan.mk))
+$(eval $(call flow-stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),,plan,$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call flow-stamp,global_place,$(FLOW_PLACE_INPUTS),,floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb))
+$(eval $(call flow-stamp,place,,,global_place,$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call flow-stamp,check,$(FLOW_CHECK_INPUTS),,global_place,$(FLOW_REPORTS)/check_floorplan.log))
+
+# synthesis, then the netlist and constraints in a database
+$(FLOW_STAMPS)/netlist.done: $(FLOW_STAMPS)/netlist.hash
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash $(FLOW_STAMPS)/netlist.done
+	cp $(FLOW_DIR)/marfik_cpi.flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+	touch $@
+
+# floorplan drawn from the netlist, then the ORFS floorplan stage
+$(FLOW_STAMPS)/plan.done: $(FLOW_STAMPS)/plan.hash $(FLOW_STAMPS)/synth.done
+	$(FLOW_OPENROAD) -python $(FLOW_DIR)/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_PLAN) \
+	  $(if $(FLOW_CORE_HEIGHT),--core-height $(FLOW_CORE_HEIGHT))
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/plan.done
+	$(FLOW_ORFS) do-floorplan
+	touch $@
+
+# global placement, with the scan chains stitched and the pins placed in it
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/global_place.hash $(FLOW_STAMPS)/floorplan.done
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# repair and detailed placement
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/global_place.done
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Checks on the globally placed design: the constraints of every mode, the grid
+# of the floorplan, and the floorplan and scan targets.
+$(FLOW_STAMPS)/check.done: $(FLOW_STAMPS)/check.hash $(FLOW_STAMPS)/global_place.done
+	mkdir -p $(FLOW_REPORTS)
+	for mode in func shift; do \
+	  MARFIK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb MARFIK_MODE=$$mode SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/check_$$mode.log $(FLOW_DIR)/check_constraints.tcl > /dev/null \
+	  || { grep -v STA-1212 $(FLOW_REPORTS)/check_$$mode.log | tail -20; exit 1; }; \
+	done
+	MARFIK_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  $(FLOW_OPENROAD) -log $(FLOW_REPORTS)/check_grid.log $(FLOW_DIR)/check_grid.tcl > /dev/null \
+	  || { tail -20 $(FLOW_REPORTS)/check_grid.log; exit 1; }
+	$(FLOW_OPENROAD) -python $(FLOW_ROOT)/scripts/check_floorplan.py \
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --plan $(FLOW_PLAN)/floorplan.json \
+	  --config $(FLOW_DIR)/config.mk > $(FLOW_REPORTS)/check_floorplan.log \
+	  || { grep -v '^pass' $(FLOW_REPORTS)/check_floorplan.log; exit 1; }
+	grep -v '^pass' $(FLOW_REPORTS)/check_floorplan.log
+	touch $@
+
+FLOW_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FLOW_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+flow-synth: $(FLOW_STAMPS)/synth.done
+flow-floorplan: $(FLOW_STAMPS)/floorplan.done
+flow-global-place: $(FLOW_STAMPS)/global_place.done
+flow-place: $(FLOW_STAMPS)/place.done
+flow-check: $(FLOW_STAMPS)/check.done
+flow-ci: flow-check
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# an including makefile keeps its own default goal
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -1,0 +1,2 @@
+# Pin sides, as flow/floorplan.py drew them
+source $::env(MARFIK_PLAN)/pins.tcl
