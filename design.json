@@ -73,7 +73,8 @@
       "+test=short_core_reset",
       "+test=reset_weights",
       "+test=short_period",
-      "+test=headers +seed=5"
+      "+test=headers +seed=5",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,7 +90,8 @@ R16 come from a second reading of the plan.
        phase, and an idle-setup-access state machine never starts the access.
      - medium
      - The bridge starts an access on any cycle with ``apb_psel`` high and none in flight.
-     - ``test=apb_reset``: a read and a write in the first cycle after the APB reset
+     - ``test=apb_reset``: a read and a write in the first cycle after the APB reset, with the exact cycle at
+       which each completes
    * - R12
      - Unwrapping against the previous block turns one noisy pair of residuals (+0.3 and -0.3 cycle) into a
        lasting one-cycle step, and the fit is then wrong by a quarter cycle for up to 55 blocks.
@@ -104,7 +105,8 @@ R16 come from a second reading of the plan.
      - high
      - The gaps of dropped blocks are added to the next block's gap (20 bits, saturating). A gap beyond the
        window's largest gap restarts the window.
-     - ``test=malformed``: short blocks against the model, and the ERR_SHORT count
+     - ``test=malformed`` and ``test=drops``: blocks cut after every length from 1 to 35 symbols, with pauses,
+       against the model, and the ERR_SHORT count
    * - R14
      - An asynchronous core reset just before an edge clears the registers feeding the weight SRAM wrapper, so
        its unreset address register captures a mix of old and cleared bits while a synchronously cleared

@@ -57,7 +57,9 @@ Framing:
 - A symbol with ``pilot_start`` high opens a block. Its ``pilot_gap`` is the block's gap.
 - The 36th symbol of an open block commits it and closes it.
 - A start symbol that arrives while a block is open (fewer than 36 symbols) drops the open block and opens a
-  new one. ERR_SHORT counts the dropped block, and its gap is added to the new block's gap.
+  new one. ERR_SHORT counts the dropped block, and its gap is added to the new block's gap. ``pilot_ready`` is
+  then low for exactly 5 cycles after the accepting edge, so that every lane has the new block's model before
+  it takes the new block's first symbol.
 - A symbol without ``pilot_start`` while no block is open (after reset, or after the 36th symbol) is accepted
   and discarded, neither stored nor dechirped. ERR_ORPHAN counts it.
 - The symbols of a dropped block are written into the slot of the next block number, where the block that
@@ -172,7 +174,9 @@ An APB reset (``apb_presetn`` low) alone clears the bridge and leaves the core r
 during it. An access that the core has copied but not yet served is dropped. One that the core has served is
 not repeated, and a write served so has taken effect. After ``apb_presetn`` rises the bridge starts an access
 on any cycle with ``apb_psel`` high and no access in flight, so an access whose setup phase falls in the first
-cycles after the reset is still served.
+cycles after the reset is still served. The bridge leaves reset at the second ``apb_pclk`` edge after
+``apb_presetn`` rises and starts no access before the sixth edge, so an access set up earlier completes exactly
+as one whose setup phase ends at that sixth edge.
 
 APB timing
 ----------

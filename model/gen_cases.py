@@ -266,12 +266,42 @@ def case_short_period(seed=53):
     return config, stream
 
 
+def case_drops(seed=61):
+    # The start model, with no frequency, puts symbols 23 to 29 of the first block just past a step of the
+    # sine table, so that an error of one LSB in any lane's second difference changes the first block sum.
+    step = 1 << 30
+    phase = (317 * step - 1024) / 2 ** 40
+    carrier = Carrier(phase, 1.5e-4, 2.0 ** -38)
+    stream = Stream(carrier, seed, snr_db=3.0)
+    init = (round(phase * 2 ** 32) & cm.M32, 0, 1 << 10)
+    stream.block(GAP_FRAME)
+
+    # Blocks cut short after every length, and after 1 to 3 symbols again once the model tracks. Most are
+    # false starts between two pilot blocks, so that the gaps add up to one period, and every third is
+    # followed by a second one. A few are pilot blocks that lost their end: two in a row give exactly the
+    # largest gap of the 8-block window, which keeps it, and one symbol more restarts it.
+    lost = {12: ([GAP_FRAME], GAP_FRAME), 20: ([GAP_FRAME] * 2, GAP_FRAME), 25: ([GAP_FRAME] * 2, GAP_FRAME + 1)}
+    for length in list(range(1, cm.BLOCK_SYMBOLS)) + [1, 2, 3]:
+        if length in lost:
+            gaps, next_gap = lost[length]
+        else:
+            gaps = [1400 - length, 40] if length % 3 == 0 else [1430 - length]
+            next_gap = GAP_FRAME - sum(gaps)
+        for gap in gaps:
+            stream.block(gap, length=length)
+        stream.block(next_gap)
+        if length % 3 != 0:
+            stream.block(GAP_FRAME)
+    return configuration(0, init), stream
+
+
 CASES = {
     "workload": case_workload,
     "window16": case_window16,
     "malformed": case_malformed,
     "after_reset": case_after_reset,
     "short_period": case_short_period,
+    "drops": case_drops,
 }
 
 

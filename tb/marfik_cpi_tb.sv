@@ -142,6 +142,7 @@ module marfik_cpi_tb;
   // masters read the ports there, where every value has settled, and drive
   // their inputs at the falling edge.
   longint core_cycle = 0;
+  longint apb_cycle = 0;
   event core_sample;
   event apb_sample;
 
@@ -163,6 +164,7 @@ module marfik_cpi_tb;
   initial begin : apb_clock
     #(3.0 - 0.010);
     forever begin
+      apb_cycle = apb_cycle + 1;
       ->apb_sample;
       #0.010 apb_pclk = 1'b1;
       #(apb_period / 2.0) apb_pclk = 1'b0;
@@ -325,6 +327,12 @@ module marfik_cpi_tb;
   bit reset_checks = 1'b0;
   bit apb_reset_checks = 1'b0;
 
+  // pilot_ready after a start symbol that drops a block
+  bit drop_watch = 1'b0;
+  int drop_low = 0;
+  int drop_low_least = -1;
+  int drop_low_most = -1;
+
   function automatic int window_length(input int code);
     case (code)
       0: return 8;
@@ -367,6 +375,7 @@ module marfik_cpi_tb;
     result_waiting = 1'b0;
     just_committed = 1'b0;
     in_sequence = 1'b0;
+    drop_watch = 1'b0;
   endtask
 
   task automatic commit_block();
@@ -403,6 +412,8 @@ module marfik_cpi_tb;
     last_accept_edge = core_cycle;
     if (pilot_start) begin
       if (block_open) begin
+        drop_watch = 1'b1;
+        drop_low = 0;
         shorts = saturate16(shorts + 1);
         open_gap = saturate20(open_gap + int'(pilot_gap));
       end else begin
@@ -495,6 +506,13 @@ module marfik_cpi_tb;
         result_waiting = 1'b0;
       end else begin
         if (!result_ready) ready_low_samples++;
+        if (drop_watch && pilot_ready) begin
+          drop_watch = 1'b0;
+          if (drop_low_least < 0 || drop_low < drop_low_least) drop_low_least = drop_low;
+          if (drop_low > drop_low_most) drop_low_most = drop_low;
+        end else if (drop_watch) begin
+          drop_low++;
+        end
         if (pilot_valid && pilot_ready) pilot_accept();
 
         if (result_waiting) begin
@@ -593,6 +611,7 @@ module marfik_cpi_tb;
   int          apb_response_cycles = 0;
   real         apb_setup_time = 0.0;
   real         apb_end_time = 0.0;
+  longint      apb_end_cycle = 0;
 
   task automatic track_write(input logic [11:0] address, input logic [31:0] data);
     case (address)
@@ -658,6 +677,7 @@ module marfik_cpi_tb;
         end
       end
       apb_end_time = $realtime;
+      apb_end_cycle = apb_cycle;
       @(negedge apb_pclk);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -802,6 +822,12 @@ module marfik_cpi_tb;
   // symbol drive_first (offering mode drive_mode) or offers drive_count
   // plain symbols, the first with a start flag if drive_plain_start is set.
   localparam int OFFER_PLAIN = 3;
+  localparam int OFFER_DROPS = 4;
+
+  // pauses before the start symbols that drop a block, by length in cycles
+  localparam int LONGEST_DROP_PAUSE = 20;
+  int drop_pauses [LONGEST_DROP_PAUSE + 1];
+  int dropping_starts = 0;
 
   bit          drive_pending = 1'b0;
   int          drive_mode = OFFER_CONTINUOUS;
@@ -824,9 +850,14 @@ module marfik_cpi_tb;
     bit stopped;
     bit first_sample;
     logic [31:0] chance;
+    int place;
+    int pause;
+    bit burst;
 
     forever begin
       wait (drive_pending);
+      place = 0;
+      burst = 1'b1;
       last_start = -1;
       start_index = 0;
       write_index = 0;
@@ -882,6 +913,33 @@ module marfik_cpi_tb;
             end
           end else if (chance[9:5] == 5'd0) begin
             repeat (20 + int'(chance[16:10])) begin
+              pilot_idle();
+              @(negedge core_clk);
+            end
+          end
+        end
+
+        // Pauses of 0 to 20 cycles before each start symbol that drops a block, taken in turn. Every second
+        // block has gaps of 0 to 3 cycles in its first twelve symbols, the others come back to back.
+        if (drive_mode == OFFER_DROPS) begin
+          if (word[36]) begin
+            place = 0;
+            burst = !burst;
+            if (block_open) begin
+              pause = (dropping_starts * 8) % (LONGEST_DROP_PAUSE + 1);
+              drop_pauses[pause]++;
+              dropping_starts++;
+              repeat (pause) begin
+                pilot_idle();
+                @(negedge core_clk);
+              end
+            end
+          end else begin
+            place++;
+          end
+          chance = step_random(pilot_random);
+          if (!burst && place > 0 && place < 12) begin
+            repeat (int'(chance[1:0])) begin
               pilot_idle();
               @(negedge core_clk);
             end
@@ -1255,6 +1313,32 @@ module marfik_cpi_tb;
     shared_step(STEP_CONTINUITY);
   endtask
 
+  // Blocks cut short after 1 to 35 symbols, with pauses before the next start symbol and gaps around block
+  // starts, so that the lanes' queues fill while a first symbol waits for its model.
+  task automatic run_drops();
+    int missing;
+    load_step("drops");
+    extend_watchdog(case_time_ns(900) + 100000.0);
+    foreach (drop_pauses[k]) drop_pauses[k] = 0;
+    replay_config(1'b0);
+    start_compare();
+    drive_case(OFFER_DROPS, 0, 0, 1'b0);
+    shared_step(STEP_FINISH);
+    if (!has_summary) fail("case drops has no summary file");
+    shared_step(STEP_COUNTERS);
+
+    missing = 0;
+    for (int k = 0; k <= LONGEST_DROP_PAUSE; k++) begin
+      if (drop_pauses[k] == 0) missing++;
+    end
+    $display("drops: %0d start symbols dropped a block, after pauses of 0 to %0d cycles (%0d pause lengths unused)",
+             dropping_starts, LONGEST_DROP_PAUSE, missing);
+    if (missing != 0 || dropping_starts != shorts) fail("the run did not offer every pause before a dropping start");
+    $display("drops: pilot_ready stayed low for %0d to %0d cycles after each start symbol that dropped a block",
+             drop_low_least, drop_low_most);
+    if (drop_low_least != 5 || drop_low_most != 5) fail("pilot_ready was not low for exactly 5 cycles after a drop");
+  endtask
+
   // ------------------------------------------------------------------
   // register map
 
@@ -1336,6 +1420,19 @@ module marfik_cpi_tb;
         if (pilot_ready) fail("pilot_ready is high with CTRL.ENABLE clear");
       end
     end
+
+    // Writes after an idle bus, each with data that the bus did not carry before its setup phase. The bridge
+    // must copy them at its first edge with apb_psel high, because the core takes its copy less than a cycle
+    // later. Five successive edges meet core_clk in five phases.
+    for (int k = 0; k < 5; k++) begin
+      repeat (6) @(apb_sample);
+      while (apb_cycle % 5 != k) @(apb_sample);
+      value = step_random(apb_random);
+      reg_write(REG_INIT_FREQ, value);
+      expect_read(REG_INIT_FREQ, value, "write after an idle bus");
+    end
+    reg_write(REG_INIT_FREQ, rw_read[4]);
+
     reg_write(REG_CTRL, CTRL_RESET);
     reg_write(REG_PERIOD, PERIOD_RESET);
     wait_core_cycles(20);
@@ -1586,17 +1683,60 @@ module marfik_cpi_tb;
     end
   endtask
 
-  // an access whose setup phase is in the first cycle after apb_presetn rises
+  // setup phase in the cycle before the given apb_pclk edge
+  task automatic access_at_edge(input longint start_edge, input bit write, input logic [11:0] address,
+                                input logic [31:0] data);
+    while (apb_cycle < start_edge - 1) @(apb_sample);
+    @(negedge apb_pclk);
+    apb_unchecked(write, address, data, 1'b1);
+  endtask
+
+  // apb_pclk cycles, at least the given number, that are also a whole number of core_clk periods to 0.2 ns
+  function automatic int same_phase_cycles(input int least);
+    real offset;
+    for (int k = least; k < least + 60; k++) begin
+      offset = real'(k) * apb_period - core_period * $floor(real'(k) * apb_period / core_period);
+      if (offset < 0.2 || core_period - offset < 0.2) return k;
+    end
+    return -1;
+  endfunction
+
+  // An access whose setup phase is in the first cycle after apb_presetn rises waits for the bridge, which
+  // takes none before the sixth edge. It must end exactly as the same access set up to start at that edge,
+  // which we repeat later where the core clock meets apb_pclk in the same phase.
+  localparam int BRIDGE_FIRST_EDGE = 6;
+
   task automatic first_cycle_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                     input string what);
+    longint release_edge;
+    longint first_end;
+    longint reference_start;
+    int delay;
+
     apb_reset_release();
+    release_edge = apb_cycle;
     #1.0;
     apb_unchecked(write, address, data, 1'b1);
     if (apb_response_aborted || apb_response_error) fail({what, ": not served"});
     if (!write && apb_response_data != data) begin
       fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, apb_response_data, data));
     end
-    $display("%s: served in %0d cycles", what, apb_response_cycles);
+    first_end = apb_end_cycle - release_edge;
+
+    delay = same_phase_cycles(int'(first_end) + 4);
+    if (delay < 0) fail("no apb_pclk edge meets core_clk in the same phase");
+    reference_start = release_edge + BRIDGE_FIRST_EDGE + delay;
+    access_at_edge(reference_start, write, address, data);
+    if (apb_response_aborted || apb_response_error) fail({what, ": the same access later was not served"});
+    if (!write && apb_response_data != data) begin
+      fail($sformatf("%s: read 0x%08h later, expected 0x%08h", what, apb_response_data, data));
+    end
+    if (apb_end_cycle - reference_start != first_end - BRIDGE_FIRST_EDGE) begin
+      fail($sformatf("%s: apb_pready at edge %0d after apb_presetn rose, expected edge %0d as for the access starting at edge %0d",
+                     what, first_end, apb_end_cycle - reference_start + BRIDGE_FIRST_EDGE, BRIDGE_FIRST_EDGE));
+    end
+    $display("%s: apb_pready at edge %0d after apb_presetn rose, as the same access set up to start at edge %0d",
+             what, first_end, BRIDGE_FIRST_EDGE);
   endtask
 
   // Rewrites every loaded weight half with its own value while the case runs,
@@ -1876,7 +2016,7 @@ module marfik_cpi_tb;
     power_on_reset();
     case (test_name)
       "workload", "stalls", "malformed", "apb", "core_reset", "apb_reset", "short_core_reset", "reset_weights",
-      "short_period", "headers": run_go = 1'b1;
+      "short_period", "headers", "drops": run_go = 1'b1;
       default: fail({"unknown test ", test_name});
     endcase
     wait (run_done);
@@ -1958,6 +2098,14 @@ module marfik_cpi_tb;
     wait (run_go);
     if (test_name == "short_period") begin
       run_short_period();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : drops_run
+    wait (run_go);
+    if (test_name == "drops") begin
+      run_drops();
       run_done = 1'b1;
     end
   end
