@@ -74,7 +74,8 @@
       "+test=reset_weights",
       "+test=short_period",
       "+test=headers +seed=5",
-      "+test=drops"
+      "+test=drops",
+      "+test=noisy_pair"
     ]
   },
   "spec": "doc/specification.rst",

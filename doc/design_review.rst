@@ -98,7 +98,8 @@ R16 come from a second reading of the plan.
      - high
      - Residuals are unwrapped only while acquiring. Once acquired each residual is taken within half a cycle
        of the model in force.
-     - the reference model's tracking rule, and ``test=workload`` (records against the model)
+     - ``test=noisy_pair``: a pair at +0.3 and -0.3 cycle once tracking, records against the model and every
+       later live residual within 0.1 cycle (the plan's rule leaves 0.47 cycle in the model's self-test)
    * - R13
      - A short block that is dropped takes its gap with it, so the next block is evaluated and stored one gap
        too early, a false phase step of 0.295 cycle at 2e-4 cycle per symbol.

@@ -163,6 +163,8 @@ class CpiModel:
         if lanes not in (4, 6):
             raise ValueError("LANES must be 4 or 6")
         self.lanes = lanes
+        # The plan's first rule, which also unwraps once acquired; kept to show review case R12.
+        self.unwrap_when_tracking = False
         self.lane_symbols = BLOCK_SYMBOLS // lanes
         self.weights = [0] * WEIGHT_WORDS
         self.reset()
@@ -436,7 +438,7 @@ class CpiModel:
                 word = self.phases[(slot - k) % HISTORY_BLOCKS]
                 e_k = field(word, 32, 16)
                 times.append(word & M32)
-                if self.acquired or k == 0:
+                if (self.acquired and not self.unwrap_when_tracking) or k == 0:
                     u = e_k
                 else:
                     u = saturate(e_k + (1 << 16) * ((residuals[-1] - e_k + (1 << 15)) >> 16), 24)

@@ -17,6 +17,7 @@ GAP_FRAME = 1476
 GAP_HEADER = 2286
 HEADER_EVERY = 22
 AMPLITUDE = 300.0
+NOISY_PAIR_BLOCK = 30
 
 
 class Carrier:
@@ -48,18 +49,18 @@ class Stream:
         self.starts = 0
         self.time = None
 
-    def sample(self, t):
-        angle = 2.0 * math.pi * self.carrier.phase(t)
+    def sample(self, t, offset=0.0):
+        angle = 2.0 * math.pi * (self.carrier.phase(t) + offset)
         values = []
         for part in (math.cos(angle), math.sin(angle)):
             value = math.floor(AMPLITUDE * part + self.random.gauss(0.0, self.sigma) + 0.5)
             values.append(max(-512, min(511, value)))
         return values
 
-    def block(self, gap, length=cm.BLOCK_SYMBOLS, header=False):
+    def block(self, gap, length=cm.BLOCK_SYMBOLS, header=False, offset=0.0):
         self.time = 0 if self.time is None else self.time + gap
         for s in range(length):
-            i, q = self.sample(self.time + s)
+            i, q = self.sample(self.time + s, offset)
             self.symbols.append((int(s == 0), gap if s == 0 else 0, i, q))
         if length == cm.BLOCK_SYMBOLS:
             self.blocks.append({"time": self.time, "header": header})
@@ -266,6 +267,17 @@ def case_short_period(seed=53):
     return config, stream
 
 
+def case_noisy_pair(seed=67):
+    # Two neighbouring blocks pushed to +0.3 and -0.3 cycle once the loop tracks (review case R12).
+    carrier = Carrier(0.21, 1.2e-4, 2.5e-11)
+    stream = Stream(carrier, seed, snr_db=None)
+    init = model_registers(carrier, 0, phase_offset=0.05, freq_offset=1.0e-5, rate=2.5e-11)
+    for n in range(56):
+        offset = {NOISY_PAIR_BLOCK: 0.3, NOISY_PAIR_BLOCK + 1: -0.3}.get(n, 0.0)
+        stream.block(GAP_FRAME, offset=offset)
+    return configuration(1, init), stream
+
+
 def case_drops(seed=61):
     # The start model, with no frequency, puts symbols 23 to 29 of the first block just past a step of the
     # sine table, so that an error of one LSB in any lane's second difference changes the first block sum.
@@ -302,13 +314,14 @@ CASES = {
     "after_reset": case_after_reset,
     "short_period": case_short_period,
     "drops": case_drops,
+    "noisy_pair": case_noisy_pair,
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=6)
+    parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 

@@ -183,6 +183,22 @@ def check_header_step(symbols_filter=None):
     return [] if abs(step) < 0.002 and peak < 0.002 else [f"step at headers {step:+.5f} cycle"]
 
 
+def noisy_pair_residuals(unwrap_when_tracking=False):
+    config, stream = gen_cases.case_noisy_pair()
+    model = cm.CpiModel(4)
+    model.unwrap_when_tracking = unwrap_when_tracking
+    records, _ = cm.run_case(config, stream.symbols, stream.between, lanes=4, model=model)
+    rows = gen_cases.tracking(stream, records)
+    return [r["residual"] for r in rows if r["block"] >= gen_cases.NOISY_PAIR_BLOCK + 4]
+
+
+def check_noisy_pair(unwrap_when_tracking=False):
+    later = noisy_pair_residuals(unwrap_when_tracking)
+    peak = max(abs(v) for v in later)
+    print(f"  largest live residual after the noisy pair {peak:.4f} cycle")
+    return [] if peak < 0.1 else [f"live residual {peak:.3f} cycle after the noisy pair"]
+
+
 def constant_gaps(symbols):
     return [(st, gen_cases.GAP_FRAME if st else gap, i, q) for st, gap, i, q in symbols]
 
@@ -303,6 +319,8 @@ def main():
         ("malformed outcomes", check_malformed, False),
         ("no step at headers", check_header_step, False),
         ("header gap given as P (must fail)", lambda: check_header_step(constant_gaps), True),
+        ("no lasting error after a noisy pair", check_noisy_pair, False),
+        ("unwrapping while tracking (must fail)", lambda: check_noisy_pair(True), True),
     ]
     checks.append(("registers", check_registers, False))
     checks.append(("case files with one record changed (must fail)", check_corrupted_case, True))

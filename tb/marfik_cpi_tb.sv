@@ -1162,6 +1162,7 @@ module marfik_cpi_tb;
   localparam int STEP_COUNTERS = 1;
   localparam int STEP_FINISH = 2;
   localparam int STEP_CONTINUITY = 3;
+  localparam int NOISY_PAIR_BLOCK = 30;
   localparam int STEP_BUSY_WAIT = 4;
   localparam int STEP_CORE_RESET = 5;
   localparam int STEP_LOAD = 6;
@@ -1311,6 +1312,28 @@ module marfik_cpi_tb;
     shared_step(STEP_FINISH);
     shared_step(STEP_COUNTERS);
     shared_step(STEP_CONTINUITY);
+  endtask
+
+  // Two neighbouring blocks 0.3 cycle either side of the track. Once the pair is four blocks old every live
+  // residual must be back within 0.1 cycle; unwrapping while tracking would leave a quarter-cycle error.
+  task automatic run_noisy_pair();
+    int worst;
+    int value;
+    load_step("noisy_pair");
+    extend_watchdog(case_time_ns(900) + 100000.0);
+    replay_config(1'b0);
+    start_compare();
+    drive_case(OFFER_CONTINUOUS, 0, 0, 1'b0);
+    shared_step(STEP_FINISH);
+    shared_step(STEP_COUNTERS);
+    worst = 0;
+    for (int b = NOISY_PAIR_BLOCK + 4; b < live_residuals.size(); b++) begin
+      value = live_residuals[b] < 0 ? -live_residuals[b] : live_residuals[b];
+      if (value > worst) worst = value;
+    end
+    $display("noisy_pair: largest live residual %0d (2^-16 cycle) from block %0d on", worst, NOISY_PAIR_BLOCK + 4);
+    if (live_residuals.size() <= NOISY_PAIR_BLOCK + 4) fail("noisy_pair: too few live records");
+    if (worst > 6554) fail("noisy_pair: a live residual stayed above 0.1 cycle after the noisy pair");
   endtask
 
   // Blocks cut short after 1 to 35 symbols, with pauses before the next start symbol and gaps around block
@@ -2016,7 +2039,7 @@ module marfik_cpi_tb;
     power_on_reset();
     case (test_name)
       "workload", "stalls", "malformed", "apb", "core_reset", "apb_reset", "short_core_reset", "reset_weights",
-      "short_period", "headers", "drops": run_go = 1'b1;
+      "short_period", "headers", "drops", "noisy_pair": run_go = 1'b1;
       default: fail({"unknown test ", test_name});
     endcase
     wait (run_done);
@@ -2106,6 +2129,14 @@ module marfik_cpi_tb;
     wait (run_go);
     if (test_name == "drops") begin
       run_drops();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : noisy_pair_run
+    wait (run_go);
+    if (test_name == "noisy_pair") begin
+      run_noisy_pair();
       run_done = 1'b1;
     end
   end
