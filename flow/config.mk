@@ -37,6 +37,9 @@ export LAYER_PARASITICS_FILE = $(MARFIK_ROOT)/tech/layer_rc.tcl
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
+# Without -noabc the coarse synthesis maps the Kogge-Stone adders to near-ripple
+# chains, which the final ABC pass cannot recover (a 40-bit add took 7.4 ns).
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 
 # floorplan, from flow/floorplan.py once the netlist exists

@@ -57,21 +57,22 @@ module cpi_lane
   logic [1:0]            word_first;
   logic                  second_ready;
   logic                  second_first;
+  logic                  stored_valid;
 
   logic [20:0]           live_entry;
   logic [1:0]            queue_count;
   logic [20:0]           queue_head;
   logic [20:0]           queue_tail;
+  logic [1:0]            queue_count_next;
+  logic [20:0]           queue_head_next;
+  logic [20:0]           queue_tail_next;
   logic                  queued;
   logic                  queue_push;
   logic                  queue_pop;
 
   logic                  waiting_valid;
   logic [20:0]           waiting_entry;
-  logic                  waiting_first;
-  logic                  stored_valid;
   logic [20:0]           stored_half;
-  logic                  stored_first;
   logic                  source_valid;
   logic                  source_first;
   logic [19:0]           source_symbol;
@@ -87,14 +88,12 @@ module cpi_lane
   logic                  cosine_negative;
   logic                  sine_negative;
 
+  logic signed [10:0]    cosine;
+  logic signed [10:0]    sine;
+
   logic                  symbol_valid;
   logic                  symbol_first;
   logic                  symbol_last;
-  logic [19:0]           symbol_iq;
-  logic [9:0]            symbol_cosine;
-  logic [9:0]            symbol_sine;
-  logic                  symbol_cosine_negative;
-  logic                  symbol_sine_negative;
 
   logic                  product_valid;
   logic                  product_first;
@@ -105,10 +104,7 @@ module cpi_lane
   logic                  rotated_last;
   logic signed [20:0]    rotated_i;
   logic signed [20:0]    rotated_q;
-  logic                  rotated_negate;
   logic                  sum_clk;
-  logic [24:0]           addend_i;
-  logic [24:0]           addend_q;
 
   // lane clock, running while the sequencer asks for it or the lane has work
   assign lane_busy = load | model_loading | live_valid | rd_en | queued | (|read_wait) | word_ready
@@ -160,6 +156,15 @@ module cpi_lane
     end
   end
 
+  // a stored half in the next cycle
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_valid <= 1'b0;
+    end else begin
+      stored_valid <= read_wait[1] | word_ready;
+    end
+  end
+
   // Input queue. A live first symbol is queued even when its model is ready, so the choice between the next
   // model and the running phase comes from a register and not from the distribution wires. It costs one
   // cycle on the lane's first symbol only, never on the last symbol of a block.
@@ -168,37 +173,54 @@ module cpi_lane
   assign queue_pop = ~stored_valid & queued & take;
   assign queue_push = live_valid & (queued | live_first);
 
+  always_comb begin
+    queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
+    queue_head_next = queue_head;
+    queue_tail_next = queue_tail;
+    if (queue_pop && queue_count == 2'd2) begin
+      queue_head_next = queue_tail;
+    end else if (queue_push && (queue_count == 2'd0 || (queue_pop && queue_count == 2'd1))) begin
+      queue_head_next = live_entry;
+    end
+    if (queue_push && (queue_count == 2'd2 || (queue_count == 2'd1 && !queue_pop))) begin
+      queue_tail_next = live_entry;
+    end
+  end
+
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_head <= '0;
       queue_tail <= '0;
     end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
-      if (queue_pop && queue_count == 2'd2) begin
-        queue_head <= queue_tail;
-      end else if (queue_push && (queue_count == 2'd0 || (queue_pop && queue_count == 2'd1))) begin
-        queue_head <= live_entry;
-      end
-      if (queue_push && (queue_count == 2'd2 || (queue_count == 2'd1 && !queue_pop))) begin
-        queue_tail <= live_entry;
-      end
+      queue_count <= queue_count_next;
+      queue_head <= queue_head_next;
+      queue_tail <= queue_tail_next;
     end
   end
 
   // oldest live symbol, and the stored half of this cycle
   assign waiting_valid = queued | (live_valid & ~live_first);
   assign waiting_entry = queued ? queue_head : live_entry;
-  assign waiting_first = queued & queue_head[20];
-  assign stored_valid = word_ready | second_ready;
   assign stored_half = second_ready ? read_word[41:21] : read_word[20:0];
-  assign stored_first = second_ready ? second_first : word_first[0];
 
   // Stored halves come only in the pass and live symbols only outside it, so the source is chosen by the
   // local read pipeline and pass_mode is left to the checks.
   assign source_valid = stored_valid | waiting_valid;
-  assign source_first = stored_valid ? stored_first : waiting_first;
   assign source_symbol = stored_valid ? stored_half[19:0] : waiting_entry[19:0];
+
+  // Whether this cycle's symbol starts a block, from the next state of the read pipeline and the queue. It
+  // selects the next model in front of the phase adders, so it must come straight from a flop. A live
+  // symbol that bypasses the queue is never a first one.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_first <= 1'b0;
+    end else if (read_wait[1] || word_ready) begin
+      source_first <= word_ready ? word_first[1] : read_wait_first[1][0];
+    end else begin
+      source_first <= (queue_count_next != 2'd0) & queue_head_next[20];
+    end
+  end
 
   // A first symbol goes only once a model is pending. A stored half never waits, because the next half
   // follows in the next cycle. Note that a model left pending by a block dropped before it reached this
@@ -242,44 +264,34 @@ module cpi_lane
     .sine_negative(sine_negative)
   );
 
-  // symbol stage (E2)
+  assign cosine = cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+  assign sine = sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
+
+  // symbol stage (E2), with the symbol and its cosine and sine registered in the rotation
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_valid <= 1'b0;
       symbol_first <= 1'b0;
       symbol_last <= 1'b0;
-      symbol_iq <= '0;
-      symbol_cosine <= '0;
-      symbol_sine <= '0;
-      symbol_cosine_negative <= 1'b0;
-      symbol_sine_negative <= 1'b0;
       parity_error <= 1'b0;
     end else begin
       symbol_valid <= take;
       symbol_first <= source_first;
       symbol_last <= last;
-      symbol_iq <= source_symbol;
-      symbol_cosine <= cosine_magnitude;
-      symbol_sine <= sine_magnitude;
-      symbol_cosine_negative <= cosine_negative;
-      symbol_sine_negative <= sine_negative;
       parity_error <= stored_valid & (^stored_half);
     end
   end
 
-  // products (E3) and sums (E4)
+  // rotation: symbol (E2), products (E3) and sums (E4)
   cpi_cmul u_cmul (
     .clk(lane_clk),
     .rst_n(rst_n),
-    .symbol_i(symbol_iq[9:0]),
-    .symbol_q(symbol_iq[19:10]),
-    .cosine_magnitude(symbol_cosine),
-    .sine_magnitude(symbol_sine),
-    .cosine_negative(symbol_cosine_negative),
-    .sine_negative(symbol_sine_negative),
+    .symbol_i(source_symbol[9:0]),
+    .symbol_q(source_symbol[19:10]),
+    .cosine(cosine),
+    .sine(sine),
     .rotated_i(rotated_i),
-    .rotated_q(rotated_q),
-    .negate_out(rotated_negate)
+    .rotated_q(rotated_q)
   );
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -302,9 +314,6 @@ module cpi_lane
 
   // Coherent accumulator (E5). The sum is valid while done is high and until the lane's next symbol is
   // added, which in the pass is the next cycle, so the tree captures it on done.
-  assign addend_i = 25'(rotated_i) ^ {25{rotated_negate}};
-  assign addend_q = 25'(rotated_q) ^ {25{rotated_negate}};
-
   cpi_clock_gate u_sum_gate (
     .clk(lane_clk),
     .enable(rotated_valid),
@@ -317,8 +326,8 @@ module cpi_lane
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      sum_i <= (rotated_first ? 25'd0 : sum_i) + addend_i + 25'(rotated_negate);
-      sum_q <= (rotated_first ? 25'd0 : sum_q) + addend_q + 25'(rotated_negate);
+      sum_i <= (rotated_first ? 25'd0 : sum_i) + 25'(rotated_i);
+      sum_q <= (rotated_first ? 25'd0 : sum_q) + 25'(rotated_q);
     end
   end
 
@@ -331,10 +340,14 @@ module cpi_lane
   end
 
   // checks
+  first_registered: assert property (@(posedge lane_clk) disable iff (!rst_n)
+    source_first == (stored_valid ? (second_ready ? second_first : word_first[0]) : (queued & queue_head[20])));
+  stored_registered: assert property (@(posedge lane_clk) disable iff (!rst_n)
+    stored_valid == (word_ready | second_ready));
   queue_overflow: assert property (@(posedge lane_clk) disable iff (!rst_n)
     !(queue_push && !queue_pop && queue_count == 2'd2));
   pass_first_without_model: assert property (@(posedge lane_clk) disable iff (!rst_n)
-    !(pass_mode && stored_valid && stored_first && !model_pending));
+    !(pass_mode && stored_valid && source_first && !model_pending));
   pass_model_overwritten: assert property (@(posedge lane_clk) disable iff (!rst_n)
     !(pass_mode && model_loading && model_pending && !(take && source_first)));
   live_symbol_in_pass: assert property (@(posedge lane_clk) disable iff (!rst_n)

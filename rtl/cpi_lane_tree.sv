@@ -1,6 +1,7 @@
 // Lane tree: joins the lanes' sums of one block into the block sum.
-// Each lane's sum is captured on its done pulse, which is also the wire stage from the lane into the middle
-// band. When every lane has delivered, the captured sums are added in one cycle and the flags are cleared.
+// Each lane's sum is captured on its done pulse, which is also the wire stage from the lane towards the
+// middle band. The banks sit in two rows, south (lanes 0 to LANES/2 - 1) and north, so once every lane has
+// delivered we add each row's captures in one cycle and the two row sums in the next.
 module cpi_lane_tree
   import cpi_pkg::*;
 (
@@ -16,13 +17,20 @@ module cpi_lane_tree
   output logic [27:0]                  sum_q
 );
 
-  logic [LANES-1:0]       captured;
-  logic                   complete;
-  logic [LANES-1:0][24:0] held_i;
-  logic [LANES-1:0][24:0] held_q;
-  logic                   sum_clk;
-  logic [27:0]            total_i;
-  logic [27:0]            total_q;
+  localparam int ROW_LANES = LANES / 2;
+  localparam int ROW_BITS = LANE_SUM_BITS + $clog2(ROW_LANES);
+
+  logic [LANES-1:0]                   captured;
+  logic                               complete;
+  logic [LANES-1:0][24:0]             held_i;
+  logic [LANES-1:0][24:0]             held_q;
+  logic [1:0][ROW_BITS-1:0]           row_total_i;
+  logic [1:0][ROW_BITS-1:0]           row_total_q;
+  logic                               row_clk;
+  logic [1:0][ROW_BITS-1:0]           row_i;
+  logic [1:0][ROW_BITS-1:0]           row_q;
+  logic                               row_valid;
+  logic                               sum_clk;
 
   assign complete = &captured;
 
@@ -36,6 +44,7 @@ module cpi_lane_tree
     end
   end
 
+  // captures
   for (genvar l = 0; l < LANES; l++) begin : g_capture
     logic capture_clk;
 
@@ -57,19 +66,37 @@ module cpi_lane_tree
     end
   end
 
-  // sum of the captured lanes
+  // row sums
   always_comb begin
-    total_i = '0;
-    total_q = '0;
+    row_total_i = '0;
+    row_total_q = '0;
     for (int l = 0; l < LANES; l++) begin
-      total_i = total_i + 28'(signed'(held_i[l]));
-      total_q = total_q + 28'(signed'(held_q[l]));
+      row_total_i[l / ROW_LANES] += ROW_BITS'(signed'(held_i[l]));
+      row_total_q[l / ROW_LANES] += ROW_BITS'(signed'(held_q[l]));
     end
   end
 
-  cpi_clock_gate u_sum_gate (
+  cpi_clock_gate u_row_gate (
     .clk(clk),
     .enable(complete),
+    .scan_mode(scan_mode),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_i <= '0;
+      row_q <= '0;
+    end else begin
+      row_i <= row_total_i;
+      row_q <= row_total_q;
+    end
+  end
+
+  // block sum
+  cpi_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(row_valid),
     .scan_mode(scan_mode),
     .gated_clk(sum_clk)
   );
@@ -79,16 +106,18 @@ module cpi_lane_tree
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      sum_i <= total_i;
-      sum_q <= total_q;
+      sum_i <= 28'(signed'(row_i[0])) + 28'(signed'(row_i[1]));
+      sum_q <= 28'(signed'(row_q[0])) + 28'(signed'(row_q[1]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= complete;
+      row_valid <= complete;
+      sum_valid <= row_valid;
     end
   end
 

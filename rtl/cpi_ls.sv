@@ -3,7 +3,8 @@
 // The live update multiplies the newest residual by the position-0 weights, read at the commit, and adds the
 // partial sums of the last sweep 2. Sweep 1 streams one window position a cycle through the unwrap and the
 // multipliers. Sweep 2 streams the positions again, borrows the sequencer's model evaluator to take each
-// residual against the sweep-1 correction, and leaves the partial sums for the next block.
+// residual against the sweep-1 correction, and leaves the partial sums for the next block. The products and
+// sums stay in carry-save form up to a resolve stage that gives the corrections.
 module cpi_ls
   import cpi_pkg::*;
 (
@@ -41,9 +42,16 @@ module cpi_ls
   output logic [MODEL_BITS-1:0]  corr_freq,
   output logic [MODEL_BITS-1:0]  corr_rate,
 
-  // model evaluator, borrowed in sweep 2
+  // model plus correction: the block's start values in the live update, the model in sweep 1
+  input  logic [MODEL_BITS-1:0]  base_phase,
+  input  logic [MODEL_BITS-1:0]  base_freq,
+  input  logic [MODEL_BITS-1:0]  base_rate,
+  output logic [MODEL_BITS-1:0]  corrected_phase,
+  output logic [MODEL_BITS-1:0]  corrected_freq,
+  output logic [MODEL_BITS-1:0]  corrected_rate,
+
+  // model evaluator, borrowed in sweep 2 with tau as its time offset
   output logic                   eval_valid,
-  output logic [TAU_BITS-1:0]    eval_tau,
   input  logic [MODEL_BITS-1:0]  eval_phase,
 
   // APB access between blocks
@@ -63,9 +71,17 @@ module cpi_ls
   localparam logic [63:0] HIGH_HALF = 64'hFFFF_FFFF_0000_0000;
   localparam int LAST_SLOT = HISTORY_BLOCKS - 1;
 
-  // sweep 1 uses the weights three cycles after its read, sweep 2 after the evaluator as well
-  localparam int SWEEP_STAGES = 4 + EVAL_STAGES + 1;
-  localparam int SECOND_WEIGHT_READ = 4 + EVAL_STAGES - 2;
+  // Stages of a sweep position, counted from its phase SRAM read: the read word in stage 3, the unwrap in
+  // stage 4, tau in stage 5 (and the evaluator's result EVAL_STAGES later), the multiplier operand chosen in
+  // stage 5 (sweep 1) or RESIDUAL_STAGE (sweep 2), and the weights read three cycles before the products.
+  localparam int WORD_STAGE = 3;
+  localparam int UNWRAP_STAGE = 4;
+  localparam int TAU_STAGE = 5;
+  localparam int UNWRAPPED_STAGE = 5;
+  localparam int RESIDUAL_STAGE = TAU_STAGE + EVAL_STAGES + 1;
+  localparam int SWEEP_STAGES = RESIDUAL_STAGE;
+  localparam int FIRST_WEIGHT_READ = UNWRAPPED_STAGE - 2;
+  localparam int SECOND_WEIGHT_READ = RESIDUAL_STAGE - 2;
 
   localparam logic [1:0] TARGET_LIVE = 2'd0;
   localparam logic [1:0] TARGET_SWEEP1 = 2'd1;
@@ -191,20 +207,38 @@ module cpi_ls
   end
 
   // ------------------------------------------------------------------
-  // slot times
+  // Slot times: the difference to the block time, its low half first, then the high half and the saturation
+  // to s27. The block time is copied locally, since it is set at the block start, long before the commit.
 
-  logic [3:1]           own_read;
-  logic [TIME_BITS-1:0] time_difference;
+  localparam int TIME_HALF = TIME_BITS / 2;
 
-  assign time_difference = phase_word[TIME_BITS-1:0] - block_time;
+  logic [TIME_BITS-1:0]   reference_time;
+  logic [4:1]             own_read;
+  logic [TIME_HALF:0]     difference_low;
+  logic [TIME_HALF-1:0]   slot_time_high;
+  logic [TIME_HALF:0]     difference_high;
+  logic [TIME_BITS-1:0]   time_difference;
+
+  // high half minus the borrow of the low half, as one adder with the borrow in an extra low bit
+  assign difference_high = {slot_time_high, 1'b1}
+                         + {~reference_time[TIME_BITS-1:TIME_HALF], ~difference_low[TIME_HALF]};
+  assign time_difference = {difference_high[TIME_HALF:1], difference_low[TIME_HALF-1:0]};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      reference_time <= '0;
       own_read <= '0;
+      difference_low <= '0;
+      slot_time_high <= '0;
       tau <= '0;
     end else begin
-      own_read <= {own_read[2:1], busy & ~commit & (tau_read | sweep_read)};
+      reference_time <= block_time;
+      own_read <= {own_read[3:1], busy & ~commit & (tau_read | sweep_read)};
       if (own_read[3]) begin
+        difference_low <= {1'b0, phase_word[TIME_HALF-1:0]} - {1'b0, reference_time[TIME_HALF-1:0]};
+        slot_time_high <= phase_word[TIME_BITS-1:TIME_HALF];
+      end
+      if (own_read[4]) begin
         if (!time_difference[31] && time_difference[30:26] != '0) begin
           tau <= {1'b0, {(TAU_BITS - 1){1'b1}}};
         end else if (time_difference[31] && time_difference[30:26] != '1) begin
@@ -219,8 +253,6 @@ module cpi_ls
   // ------------------------------------------------------------------
   // residuals from the CORDIC: held for one write, the live one also for the live update
 
-  logic live_stage;
-
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -229,10 +261,8 @@ module cpi_ls
       held_slot <= '0;
       held_residual <= '0;
       live_residual <= '0;
-      live_stage <= 1'b0;
       pass_done <= 1'b0;
     end else begin
-      live_stage <= residual_valid & residual_tag[7];
       pass_done <= held_write & held_last;
       if (residual_valid) begin
         held_valid <= 1'b1;
@@ -260,7 +290,7 @@ module cpi_ls
   logic [5:0]                  last_position;
   logic [5:0]                  window_length;
   logic [SWEEP_STAGES:1]       stage;
-  logic [3:1]                  stage_first;
+  logic [UNWRAP_STAGE:1]       stage_first;
   logic [SWEEP_STAGES:1]       stage_last;
 
   always_comb begin
@@ -273,7 +303,7 @@ module cpi_ls
   end
 
   assign last_position = second ? window_length - 6'd2 : window_length - 6'd1;
-  assign weight_read = second ? stage[SECOND_WEIGHT_READ] : stage[1];
+  assign weight_read = second ? stage[SECOND_WEIGHT_READ] : stage[FIRST_WEIGHT_READ];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,31 +351,40 @@ module cpi_ls
       stage_last <= '0;
     end else begin
       stage <= {stage[SWEEP_STAGES-1:1], sweep_read};
-      stage_first <= {stage_first[2:1], sweep_read & (position == '0)};
+      stage_first <= {stage_first[UNWRAP_STAGE-1:1], sweep_read & (position == '0)};
       stage_last <= {stage_last[SWEEP_STAGES-1:1], sweep_read & (position == last_position)};
     end
   end
 
-  // unwrap, one position a cycle, against the saturated value of the position before
-  logic signed [RESIDUAL_BITS-1:0] unwrapped;
+  // The unwrap takes one position a cycle against the saturated value of the position before. With the
+  // residual split into its low 16 bits e_u and its sign, u[k] has low bits e_u and high bits
+  // (u[k-1] - e_u + 2^15) >>> 16, so the loop is one adder whose second operand is prepared a stage early.
   logic signed [ANGLE_BITS-1:0]    stored_residual;
-  logic signed [25:0]              unwrap_distance;
-  logic signed [26:0]              unwrap_value;
+  logic signed [ANGLE_BITS:0]      unwrap_offset;
+  logic signed [RESIDUAL_BITS-1:0] unwrapped;
+  logic signed [RESIDUAL_BITS:0]   unwrap_distance;
   logic signed [RESIDUAL_BITS-1:0] unwrap_next;
 
-  assign stored_residual = phase_word[47:32];
-  assign unwrap_distance = 26'(unwrapped) - 26'(stored_residual) + 26'sd32768;
-  assign unwrap_value = 27'(stored_residual) + 27'($signed({unwrap_distance[25:16], 16'b0}));
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_residual <= '0;
+      unwrap_offset <= '0;
+    end else if (stage[WORD_STAGE]) begin
+      stored_residual <= phase_word[47:32];
+      unwrap_offset <= 17'sd32768 - $signed({1'b0, phase_word[47:32]});
+    end
+  end
+
+  // The high bits are unwrap_distance >>> 16, and they leave the s8 range exactly when its top two bits differ.
+  assign unwrap_distance = (RESIDUAL_BITS + 1)'(unwrapped) + (RESIDUAL_BITS + 1)'(unwrap_offset);
 
   always_comb begin
-    if (stage_first[3] || !unwrap) begin
+    if (stage_first[UNWRAP_STAGE] || !unwrap) begin
       unwrap_next = RESIDUAL_BITS'(stored_residual);
-    end else if (unwrap_value > 27'sd8388607) begin
-      unwrap_next = 24'sh7FFFFF;
-    end else if (unwrap_value < -27'sd8388608) begin
-      unwrap_next = -24'sh800000;
+    end else if (unwrap_distance[RESIDUAL_BITS] != unwrap_distance[RESIDUAL_BITS-1]) begin
+      unwrap_next = {unwrap_distance[RESIDUAL_BITS], {(RESIDUAL_BITS - 1){~unwrap_distance[RESIDUAL_BITS]}}};
     end else begin
-      unwrap_next = unwrap_value[RESIDUAL_BITS-1:0];
+      unwrap_next = {unwrap_distance[RESIDUAL_BITS-1:ANGLE_BITS], stored_residual};
     end
   end
 
@@ -359,115 +398,289 @@ module cpi_ls
       unwrapped_delay <= '0;
       second_residual <= '0;
     end else begin
-      if (stage[3]) begin
+      if (stage[UNWRAP_STAGE]) begin
         unwrapped <= unwrap_next;
       end
       unwrapped_delay <= {unwrapped_delay[EVAL_STAGES-2:0], unwrapped[ANGLE_BITS-1:0]};
-      if (stage[4 + EVAL_STAGES]) begin
+      if (stage[RESIDUAL_STAGE - 1]) begin
         second_residual <= unwrapped_delay[EVAL_STAGES-1] - eval_phase[MODEL_BITS-1:MODEL_BITS-ANGLE_BITS];
       end
     end
   end
 
-  assign eval_valid = second & stage[4];
-  assign eval_tau = tau;
+  assign eval_valid = second & stage[TAU_STAGE];
 
   // ------------------------------------------------------------------
-  // Multiply-accumulates: one stage of partial products, then one three-input add of the two partial
-  // products and the running sum. The live update adds to the partial sums and writes the accumulator.
+  // Multiply-accumulates. The operand is registered first. The product stage forms the rows of each weight
+  // times the operand and reduces them to PRODUCT_ROWS; the sum stage adds them to the carry-save running sum
+  // (sweep 1) or partial sum (live update, sweep 2); the resolve stage adds the two rows of the correction.
 
-  logic                                   operand_valid;
-  logic [1:0]                             operand_target;
-  logic                                   operand_last;
-  logic signed [RESIDUAL_BITS-1:0]        operand;
-  logic [2:0][WEIGHT_BITS-1:0]            weights;
+  localparam int PRODUCT_IN = WEIGHT_BITS + 1;
+  localparam int PRODUCT_ROWS = 5;
+  localparam int WEIGHT_SIGN = WEIGHT_BITS - 1;
 
-  always_comb begin
-    operand_valid = 1'b0;
-    operand_target = TARGET_LIVE;
-    operand_last = 1'b0;
-    operand = RESIDUAL_BITS'($signed(live_residual));
-    if (live_stage) begin
-      operand_valid = 1'b1;
-    end else if (!second && stage[4]) begin
-      operand_valid = 1'b1;
-      operand_target = TARGET_SWEEP1;
-      operand_last = stage_last[4];
-      operand = unwrapped;
-    end else if (second && stage[SWEEP_STAGES]) begin
-      operand_valid = 1'b1;
-      operand_target = TARGET_SWEEP2;
-      operand_last = stage_last[SWEEP_STAGES];
-      operand = RESIDUAL_BITS'($signed(second_residual));
+  typedef logic [MAC_BITS-1:0] mac_t;
+  typedef mac_t [PRODUCT_IN-1:0] mac_rows_t;
+
+  // Carry-save reduction: each layer turns every group of three rows into a sum row and a carry row.
+  function automatic mac_rows_t compress(mac_rows_t rows, int count, int layers);
+    mac_rows_t level;
+    mac_rows_t next;
+    int n;
+    int k;
+    level = rows;
+    n = count;
+    for (int layer = 0; layer < layers; layer++) begin
+      next = '0;
+      k = 0;
+      for (int j = 0; j + 2 < n; j += 3) begin
+        next[k] = level[j] ^ level[j+1] ^ level[j+2];
+        next[k+1] = ((level[j] & level[j+1]) | (level[j] & level[j+2]) | (level[j+1] & level[j+2])) << 1;
+        k += 2;
+      end
+      for (int j = n - n % 3; j < n; j++) begin
+        next[k] = level[j];
+        k++;
+      end
+      level = next;
+      n = k;
+    end
+    return level;
+  endfunction
+
+  // Rows of weight*operand: one shifted copy of the operand per weight bit. The weight's sign bit weighs
+  // -2^20, so its row is the complement and the +1 of the negation is a row of its own.
+  function automatic mac_rows_t product_rows(logic [WEIGHT_BITS-1:0] weight, mac_t operand);
+    mac_rows_t rows;
+    rows = '0;
+    for (int j = 0; j < WEIGHT_SIGN; j++) begin
+      rows[j] = weight[j] ? operand << j : '0;
+    end
+    rows[WEIGHT_SIGN] = weight[WEIGHT_SIGN] ? ~operand << WEIGHT_SIGN : '0;
+    rows[WEIGHT_SIGN+1] = mac_t'(weight[WEIGHT_SIGN]) << WEIGHT_SIGN;
+    return rows;
+  endfunction
+
+  // operand
+  logic                            factor_valid;
+  logic [1:0]                      factor_target;
+  logic                            factor_last;
+  logic signed [RESIDUAL_BITS-1:0] factor;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_valid <= 1'b0;
+      factor_target <= TARGET_LIVE;
+      factor_last <= 1'b0;
+      factor <= '0;
+    end else begin
+      factor_valid <= 1'b0;
+      if (residual_valid && residual_tag[7]) begin
+        factor_valid <= 1'b1;
+        factor_target <= TARGET_LIVE;
+        factor_last <= 1'b0;
+        factor <= RESIDUAL_BITS'($signed(residual));
+      end else if (!second && stage[UNWRAPPED_STAGE]) begin
+        factor_valid <= 1'b1;
+        factor_target <= TARGET_SWEEP1;
+        factor_last <= stage_last[UNWRAPPED_STAGE];
+        factor <= unwrapped;
+      end else if (second && stage[RESIDUAL_STAGE]) begin
+        factor_valid <= 1'b1;
+        factor_target <= TARGET_SWEEP2;
+        factor_last <= stage_last[RESIDUAL_STAGE];
+        factor <= RESIDUAL_BITS'($signed(second_residual));
+      end
     end
   end
+
+  // Products. What the sum stage does with them is decoded here, so its wide selects and enables are flops.
+  logic [2:0][WEIGHT_BITS-1:0]      weights;
+  mac_rows_t [2:0]                  product_tree;
+  logic                             product_valid;
+  logic [1:0]                       product_target;
+  logic                             product_last;
+  logic                             product_sweep1;
+  logic                             product_accumulate;
+  logic                             product_zero;
+  logic                             product_partial;
+  mac_t [2:0][PRODUCT_ROWS-1:0]     product;
 
   assign weights[0] = weight_word[20:0];
   assign weights[1] = weight_word[41:21];
   assign weights[2] = weight_word[62:42];
 
-  logic                                   product_valid;
-  logic [1:0]                             product_target;
-  logic                                   product_last;
-  logic [2:0][33:0]                       product_low;
-  logic [2:0][32:0]                       product_high;
-  logic [2:0][MAC_BITS-1:0]               accumulator;
-  logic [2:0][MAC_BITS-1:0]               partial;
-  logic [2:0][MAC_BITS-1:0]               sum;
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      product_tree[n] = compress(product_rows(weights[n], mac_t'(factor)), PRODUCT_IN, 4);
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_target <= '0;
+      product_target <= TARGET_LIVE;
       product_last <= 1'b0;
-      product_low <= '0;
-      product_high <= '0;
+      product_sweep1 <= 1'b0;
+      product_accumulate <= 1'b0;
+      product_zero <= 1'b0;
+      product_partial <= 1'b0;
+      product <= '0;
     end else begin
-      product_valid <= operand_valid;
-      product_target <= operand_target;
-      product_last <= operand_last;
+      product_valid <= factor_valid;
+      product_target <= factor_target;
+      product_last <= factor_last;
+      product_sweep1 <= factor_target == TARGET_SWEEP1;
+      product_accumulate <= factor_valid
+                          & ((factor_target == TARGET_SWEEP1) | ((factor_target == TARGET_LIVE) & acquired));
+      product_zero <= factor_valid & (factor_target == TARGET_LIVE) & ~acquired;
+      product_partial <= factor_valid & (factor_target == TARGET_SWEEP2) & partial_on;
       for (int n = 0; n < 3; n++) begin
-        product_low[n] <= $signed(weights[n]) * $signed({1'b0, operand[11:0]});
-        product_high[n] <= $signed(weights[n]) * $signed(operand[23:12]);
+        product[n] <= product_tree[n][PRODUCT_ROWS-1:0];
       end
     end
   end
 
+  // carry-save sums: the running sum of sweep 1, which the live update also writes, and the partial sums
+  mac_t [2:0][1:0]             accumulator;
+  mac_t [2:0][1:0]             partial;
+  mac_rows_t [2:0]             sum_rows;
+  mac_rows_t [2:0]             sum_tree;
+  logic                        sum_valid;
+  logic [1:0]                  sum_target;
+  logic                        sum_last;
+  logic [7:0]                  freq_low;
+  logic [4:0]                  rate_low;
+  logic                        freq_carry;
+  logic                        rate_carry;
+
   always_comb begin
     for (int n = 0; n < 3; n++) begin
-      sum[n] = ((product_target == TARGET_SWEEP1) ? accumulator[n] : partial[n])
-             + MAC_BITS'($signed(product_low[n])) + MAC_BITS'($signed({product_high[n], 12'b0}));
+      sum_rows[n] = '0;
+      sum_rows[n][PRODUCT_ROWS-1:0] = product[n];
+      sum_rows[n][PRODUCT_ROWS] = product_sweep1 ? accumulator[n][0] : partial[n][0];
+      sum_rows[n][PRODUCT_ROWS+1] = product_sweep1 ? accumulator[n][1] : partial[n][1];
+      sum_tree[n] = compress(sum_rows[n], PRODUCT_ROWS + 2, 4);
     end
   end
+
+  // carries out of the bits that the frequency and rate corrections drop, for the resolve stage
+  assign freq_low = 8'(sum_tree[1][0][6:0]) + 8'(sum_tree[1][1][6:0]);
+  assign rate_low = 5'(sum_tree[2][0][3:0]) + 5'(sum_tree[2][1][3:0]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       partial <= '0;
-      live_ready <= 1'b0;
-      sweep1_done <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_target <= TARGET_LIVE;
+      sum_last <= 1'b0;
+      freq_carry <= 1'b0;
+      rate_carry <= 1'b0;
       sweep2_done <= 1'b0;
     end else begin
-      live_ready <= product_valid & (product_target == TARGET_LIVE);
-      sweep1_done <= product_valid & (product_target == TARGET_SWEEP1) & product_last;
-      sweep2_done <= product_valid & (product_target == TARGET_SWEEP2) & product_last;
-      if (sweep1_start) begin
-        accumulator <= '0;
-      end else if (product_valid && product_target != TARGET_SWEEP2) begin
-        accumulator <= sum;
+      sum_valid <= product_valid;
+      sum_target <= product_target;
+      sum_last <= product_last;
+      if (sweep1_start || product_zero) begin
+        freq_carry <= 1'b0;
+        rate_carry <= 1'b0;
+      end else if (product_accumulate) begin
+        freq_carry <= freq_low[7];
+        rate_carry <= rate_low[4];
       end
-      if (sweep2_start) begin
-        partial <= '0;
-      end else if (product_valid && product_target == TARGET_SWEEP2 && partial_on) begin
-        partial <= sum;
+      sweep2_done <= product_valid & (product_target == TARGET_SWEEP2) & product_last;
+      for (int n = 0; n < 3; n++) begin
+        if (sweep1_start || product_zero) begin
+          accumulator[n] <= '0;
+        end else if (product_accumulate) begin
+          accumulator[n] <= sum_tree[n][1:0];
+        end
+        if (sweep2_start) begin
+          partial[n] <= '0;
+        end else if (product_partial) begin
+          partial[n] <= sum_tree[n][1:0];
+        end
       end
     end
   end
 
-  // corrections reduced to 40 bits
-  assign corr_phase = {accumulator[0][34:0], 5'b0};
-  assign corr_freq = accumulator[1][46:7];
-  assign corr_rate = accumulator[2][43:4];
+  // Corrections reduced to 40 bits, and the base plus correction. Each is the sum of two rows that keep the
+  // wanted bits, with the carry out of the dropped bits as a carry in, and it is added in two halves: the low
+  // half in the cycle after the sum stage and the high half in the next, while the running sum and the base
+  // hold still. The live correction is zero while the acquired flag is clear.
+  localparam int HALF = MODEL_BITS / 2;
+
+  logic [2:0][MODEL_BITS-1:0] kept_sum;
+  logic [2:0][MODEL_BITS-1:0] kept_carry;
+  logic [2:0]                 kept_in;
+  logic [2:0][MODEL_BITS-1:0] base;
+  logic [2:0][MODEL_BITS-1:0] base_sum;
+  logic [2:0][MODEL_BITS-1:0] base_majority;
+  logic [2:0][MODEL_BITS-1:0] base_carry;
+  logic [2:0][HALF:0]         corr_low;
+  logic [2:0][HALF:0]         corrected_low;
+  logic [2:0][HALF:0]         corr_high;
+  logic [2:0][HALF:0]         corrected_high;
+  logic                       low_live;
+  logic                       low_last;
+
+  assign kept_sum[0] = {accumulator[0][0][34:0], 5'b0};
+  assign kept_carry[0] = {accumulator[0][1][34:0], 5'b0};
+  assign kept_in[0] = 1'b0;
+  assign kept_sum[1] = accumulator[1][0][46:7];
+  assign kept_carry[1] = accumulator[1][1][46:7];
+  assign kept_in[1] = freq_carry;
+  assign kept_sum[2] = accumulator[2][0][43:4];
+  assign kept_carry[2] = accumulator[2][1][43:4];
+  assign kept_in[2] = rate_carry;
+  assign base[0] = base_phase;
+  assign base[1] = base_freq;
+  assign base[2] = base_rate;
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      base_sum[n] = base[n] ^ kept_sum[n] ^ kept_carry[n];
+      base_majority[n] = (base[n] & kept_sum[n]) | (base[n] & kept_carry[n]) | (kept_sum[n] & kept_carry[n]);
+      base_carry[n] = {base_majority[n][MODEL_BITS-2:0], kept_in[n]};
+      corr_high[n] = {kept_sum[n][MODEL_BITS-1:HALF], 1'b1}
+                   + {kept_carry[n][MODEL_BITS-1:HALF], corr_low[n][HALF]};
+      corrected_high[n] = {base_sum[n][MODEL_BITS-1:HALF], 1'b1}
+                        + {base_carry[n][MODEL_BITS-1:HALF], corrected_low[n][HALF]};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_low <= '0;
+      corrected_low <= '0;
+      low_live <= 1'b0;
+      low_last <= 1'b0;
+      corr_phase <= '0;
+      corr_freq <= '0;
+      corr_rate <= '0;
+      corrected_phase <= '0;
+      corrected_freq <= '0;
+      corrected_rate <= '0;
+      live_ready <= 1'b0;
+      sweep1_done <= 1'b0;
+    end else begin
+      for (int n = 0; n < 3; n++) begin
+        corr_low[n] <= ({1'b0, kept_sum[n][HALF-1:0], 1'b1} + {1'b0, kept_carry[n][HALF-1:0], kept_in[n]}) >> 1;
+        corrected_low[n] <= {1'b0, base_sum[n][HALF-1:0]} + {1'b0, base_carry[n][HALF-1:0]};
+      end
+      corr_phase <= {corr_high[0][HALF:1], corr_low[0][HALF-1:0]};
+      corr_freq <= {corr_high[1][HALF:1], corr_low[1][HALF-1:0]};
+      corr_rate <= {corr_high[2][HALF:1], corr_low[2][HALF-1:0]};
+      corrected_phase <= {corrected_high[0][HALF:1], corrected_low[0][HALF-1:0]};
+      corrected_freq <= {corrected_high[1][HALF:1], corrected_low[1][HALF-1:0]};
+      corrected_rate <= {corrected_high[2][HALF:1], corrected_low[2][HALF-1:0]};
+      low_live <= sum_valid & (sum_target == TARGET_LIVE);
+      low_last <= sum_valid & (sum_target == TARGET_SWEEP1) & sum_last;
+      live_ready <= low_live;
+      sweep1_done <= low_last;
+    end
+  end
 
   // checks
   always @(posedge gated_clk) begin

@@ -2,6 +2,8 @@
 // A load turns the block's model into this lane's start values in two cycles and holds them as the next model
 // until the lane's first symbol of that block takes them. Each later symbol steps theta by delta and delta by
 // rho, so symbol s of the block is rotated by theta(s) = phi_b + s*f_b + s*s*(r >>> 17), all mod 2^40.
+// The lane decides one cycle ahead whether the symbol of a cycle is a first one, so the recursion is a mux
+// with a registered select in front of one adder.
 module cpi_phase_acc
   import cpi_pkg::*;
 #(
@@ -25,11 +27,9 @@ module cpi_phase_acc
   localparam int RATE_BITS = MODEL_BITS - 17;
   localparam int RHO_BITS = RATE_BITS + $clog2(2 * LANES * LANES);
 
-  logic signed [RATE_BITS-1:0] rate_step;
-  logic        [39:0]          phase_start;
-  logic        [39:0]          lane_freq;
+  logic        [39:0]          block_phase;
   logic        [39:0]          block_freq;
-  logic signed [RATE_BITS-1:0] load_rate_step;
+  logic signed [RATE_BITS-1:0] block_rate;
 
   logic                        next_clk;
   logic        [39:0]          next_theta;
@@ -45,23 +45,19 @@ module cpi_phase_acc
   logic        [39:0]          delta_base;
   logic signed [RHO_BITS-1:0]  rho_base;
 
-  // Start values, factored as theta0 = phi_b + LANE*(f_b + LANE*r2) and
-  // delta0 = LANES*(f_b + (2*LANE + LANES)*r2), with the inner sums in the first cycle.
-  assign rate_step = RATE_BITS'(signed'(load_rate) >>> 17);
-
+  // The model crosses the die to every lane, so it is only registered in the first cycle and the start
+  // values are summed in the second.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loading <= 1'b0;
-      phase_start <= '0;
-      lane_freq <= '0;
+      block_phase <= '0;
       block_freq <= '0;
-      load_rate_step <= '0;
+      block_rate <= '0;
     end else begin
       loading <= load;
-      phase_start <= load_phase;
-      lane_freq <= load_freq + 40'(LANE) * 40'(rate_step);
-      block_freq <= load_freq + 40'(2 * LANE + LANES) * 40'(rate_step);
-      load_rate_step <= rate_step;
+      block_phase <= load_phase;
+      block_freq <= load_freq;
+      block_rate <= RATE_BITS'(signed'(load_rate) >>> 17);
     end
   end
 
@@ -79,9 +75,9 @@ module cpi_phase_acc
       next_delta <= '0;
       next_rho <= '0;
     end else begin
-      next_theta <= phase_start + 40'(LANE) * lane_freq;
-      next_delta <= 40'(LANES) * block_freq;
-      next_rho <= RHO_BITS'(2 * LANES * LANES) * RHO_BITS'(load_rate_step);
+      next_theta <= block_phase + 40'(LANE) * block_freq + 40'(LANE * LANE) * 40'(block_rate);
+      next_delta <= 40'(LANES) * block_freq + 40'(2 * LANE * LANES + LANES * LANES) * 40'(block_rate);
+      next_rho <= RHO_BITS'(2 * LANES * LANES) * RHO_BITS'(block_rate);
     end
   end
 

@@ -2,7 +2,8 @@
 // Each accepted symbol is registered with its place in the block (lane and lane-symbol group), so the writer
 // and the sequencer work from flops. The commit of a block, its 36th symbol, is also given before the
 // accepting edge, because pilot_ready must fall in the very next cycle and a waiting APB SRAM access must not
-// start in the commit cycle.
+// start in the commit cycle. A start symbol's gap goes straight into block_gap, unless it drops an open
+// block: then the port value is registered first and added to the dropped block's gap one cycle later.
 module cpi_pilot_in
   import cpi_pkg::*;
 (
@@ -32,6 +33,7 @@ module cpi_pilot_in
   output logic [9:0]            sym_i,
   output logic [9:0]            sym_q,
   output logic [GAP_BITS-1:0]   block_gap,
+  output logic                  gap_valid,
   output logic                  block_open,
 
   // error counts
@@ -44,9 +46,11 @@ module cpi_pilot_in
   localparam int SPB = LANE_SYMBOLS_PER_BLOCK;
 
   // After a start symbol that drops an open block, the lanes that never saw a first symbol of the dropped
-  // block still hold its model as pending. We hold pilot_ready low until the new block's model has been
-  // loaded, so none of them takes the stale one.
-  localparam int DROP_HOLD = EVAL_STAGES + 1;
+  // block still hold its model as pending. We hold pilot_ready low for 5 cycles, so none of them takes the
+  // stale one. The new block's evaluation starts a cycle late, behind the gap sum, and its load comes
+  // EVAL_STAGES + 1 cycles after the accepting edge, which is exactly in time for a symbol accepted after the
+  // hold. A longer evaluation needs a longer hold, and the interface specification fixes it at 5 cycles.
+  localparam int DROP_HOLD = 5;
 
   logic                  accept;
   logic                  drop_now;
@@ -54,8 +58,10 @@ module cpi_pilot_in
   logic                  last_place;
   logic [LANE_BITS-1:0]  lane_count;
   logic [GROUP_BITS-1:0] group_count;
+  logic [15:0]           start_gap;
+  logic                  start_drop;
+  logic                  gap_late;
   logic [GAP_BITS:0]     gap_sum;
-  logic [GAP_BITS-1:0]   gap_next;
   logic [2:0]            hold_count;
   logic [2:0]            hold_next;
   logic                  busy_next;
@@ -88,9 +94,31 @@ module cpi_pilot_in
     end
   end
 
-  // effective gap, with the gaps of dropped blocks added
-  assign gap_sum = {1'b0, block_gap} + (GAP_BITS + 1)'(pilot_gap);
-  assign gap_next = gap_sum[GAP_BITS] ? {GAP_BITS{1'b1}} : gap_sum[GAP_BITS-1:0];
+  // effective gap: the port value, or after a drop the dropped block's gap plus the port value, saturated
+  assign gap_sum = {1'b0, block_gap} + (GAP_BITS + 1)'(start_gap);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_gap <= '0;
+      start_gap <= '0;
+      start_drop <= 1'b0;
+      gap_late <= 1'b0;
+    end else begin
+      if (accept && pilot_start) begin
+        start_gap <= pilot_gap;
+        start_drop <= block_open;
+      end
+      if (accept && pilot_start && !block_open) begin
+        block_gap <= GAP_BITS'(pilot_gap);
+      end else if (sym_start && start_drop) begin
+        block_gap <= gap_sum[GAP_BITS] ? {GAP_BITS{1'b1}} : gap_sum[GAP_BITS-1:0];
+      end
+      gap_late <= sym_start & start_drop;
+    end
+  end
+
+  // block_gap holds the new block's gap from the cycle of sym_start, or from the next one after a drop
+  assign gap_valid = (sym_start & ~start_drop) | gap_late;
 
   // framing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,13 +126,11 @@ module cpi_pilot_in
       block_open <= 1'b0;
       lane_count <= '0;
       group_count <= '0;
-      block_gap <= '0;
     end else if (accept) begin
       if (pilot_start) begin
         block_open <= 1'b1;
         lane_count <= LANE_BITS'(1);
         group_count <= '0;
-        block_gap <= block_open ? gap_next : GAP_BITS'(pilot_gap);
       end else if (block_open) begin
         if (last_place) begin
           block_open <= 1'b0;

@@ -35,7 +35,7 @@ package cpi_pkg;
   localparam int SLOT_BITS = 6;
   localparam int LANE_SYMBOL_BITS = 9;
   localparam int BANK_ADDR_BITS = 8;
-  localparam int EVAL_STAGES = 4;
+  localparam int EVAL_STAGES = 5;
   localparam logic [31:0] ID_VALUE = {16'h4D43, 8'h01, 8'(LANES)};
 
 endpackage

@@ -15,6 +15,7 @@ module cpi_sequencer
   input  logic                        block_commit,
   input  logic                        block_open,
   input  logic [GAP_BITS-1:0]         block_gap,
+  input  logic                        gap_valid,
 
   // registers
   input  logic [1:0]                  ctrl_window,
@@ -74,8 +75,13 @@ module cpi_sequencer
   input  logic [MODEL_BITS-1:0]       ls_corr_phase,
   input  logic [MODEL_BITS-1:0]       ls_corr_freq,
   input  logic [MODEL_BITS-1:0]       ls_corr_rate,
+  output logic [MODEL_BITS-1:0]       ls_base_phase,
+  output logic [MODEL_BITS-1:0]       ls_base_freq,
+  output logic [MODEL_BITS-1:0]       ls_base_rate,
+  input  logic [MODEL_BITS-1:0]       ls_corrected_phase,
+  input  logic [MODEL_BITS-1:0]       ls_corrected_freq,
+  input  logic [MODEL_BITS-1:0]       ls_corrected_rate,
   input  logic                        ls_eval_valid,
-  input  logic [TAU_BITS-1:0]         ls_eval_tau,
   output logic [MODEL_BITS-1:0]       ls_eval_phase,
 
   // result queue
@@ -104,6 +110,7 @@ module cpi_sequencer
   } state_t;
 
   state_t state;
+  state_t state_next;
 
   // ------------------------------------------------------------------
   // model evaluation
@@ -118,30 +125,41 @@ module cpi_sequencer
   logic [MODEL_BITS-1:0] eval_out_freq;
 
   logic                  first;
+  logic                  first_next;
   logic                  pass_eval;
   logic [3:0]            pass_phase;
   logic [SLOT_BITS:0]    eval_slot;
+  logic                  tau_from_gap;
+  logic                  tau_from_slot;
+  logic                  model_from_correction;
+  logic [MODEL_BITS-1:0] model_rate_next;
+  logic [MODEL_BITS-1:0] eval_rate;
 
   assign pass_eval = (state == PASS) & (pass_phase == '0) & (eval_slot != (SLOT_BITS + 1)'(HISTORY_BLOCKS));
 
-  always_comb begin
-    eval_in_valid = block_start | pass_eval | ls_eval_valid;
-    eval_in_phase = model_phase;
-    eval_in_freq = model_freq;
-    eval_in_rate = model_rate;
-    if (state == SWEEP2) begin
-      eval_in_tau = ls_eval_tau;
-      eval_in_phase = ls_corr_phase;
-      eval_in_freq = ls_corr_freq;
-      eval_in_rate = ls_corr_rate;
-    end else if (state == PASS) begin
-      eval_in_tau = ls_tau;
-    end else if (first) begin
-      eval_in_tau = '0;
+  // The time offset reaches the evaluator's first multiplier through one AND-OR level, so its selects are
+  // flops loaded from the next state: the block's gap in IDLE (zero for the first block) and the estimator's
+  // slot time in the pass and in sweep 2. The rate, the other factor, has its own copy, which takes the next
+  // model rate or, in sweep 2, the correction.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tau_from_gap <= 1'b0;
+      tau_from_slot <= 1'b0;
+      model_from_correction <= 1'b0;
+      eval_rate <= '0;
     end else begin
-      eval_in_tau = TAU_BITS'(block_gap);
+      tau_from_gap <= (state_next == IDLE) & ~first_next;
+      tau_from_slot <= (state_next == PASS) | (state_next == SWEEP2);
+      model_from_correction <= state_next == SWEEP2;
+      eval_rate <= (state_next == SWEEP2) ? ls_corr_rate : model_rate_next;
     end
   end
+
+  assign eval_in_valid = gap_valid | pass_eval | ls_eval_valid;
+  assign eval_in_tau = ({TAU_BITS{tau_from_gap}} & TAU_BITS'(block_gap)) | ({TAU_BITS{tau_from_slot}} & ls_tau);
+  assign eval_in_phase = model_from_correction ? ls_corr_phase : model_phase;
+  assign eval_in_freq = model_from_correction ? ls_corr_freq : model_freq;
+  assign eval_in_rate = eval_rate;
 
   cpi_model_eval u_model_eval (
     .clk(clk),
@@ -168,6 +186,12 @@ module cpi_sequencer
 
   logic [MODEL_BITS-1:0] block_phase;
   logic [MODEL_BITS-1:0] block_freq;
+  logic [GAP_BITS-1:0]   time_gap;
+  logic                  time_pending;
+  logic                  time_high_pending;
+  logic [16:0]           time_low;
+  logic [3:0]            time_gap_high;
+  logic [16:0]           time_high;
   logic [TIME_BITS-1:0]  block_time;
   logic [TIME_BITS-1:0]  t_ref;
   logic [1:0]            window_q;
@@ -198,16 +222,21 @@ module cpi_sequencer
   logic [SLOT_BITS-1:0]      sum_count;
   logic                      sweep1_finish;
 
-  // largest gap P * (4 + N) / 4, with N as selected now
+  // Largest gap P * (4 + N) / 4, with N as selected now. It is registered, so a commit compares against
+  // PERIOD and WINDOW as they were one cycle before.
   assign period_wide = GAP_BITS'(period);
 
-  always_comb begin
-    case (ctrl_window)
-      2'd0: gap_limit = (period_wide << 1) + period_wide;
-      2'd1: gap_limit = (period_wide << 2) + period_wide;
-      2'd2: gap_limit = (period_wide << 3) + period_wide;
-      default: gap_limit = (period_wide << 4) - period_wide;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_limit <= '0;
+    end else begin
+      case (ctrl_window)
+        2'd0: gap_limit <= (period_wide << 1) + period_wide;
+        2'd1: gap_limit <= (period_wide << 2) + period_wide;
+        2'd2: gap_limit <= (period_wide << 3) + period_wide;
+        default: gap_limit <= (period_wide << 4) - period_wide;
+      endcase
+    end
   end
 
   assign restart = ~first & (block_gap > gap_limit);
@@ -238,15 +267,33 @@ module cpi_sequencer
     end
   end
 
-  // block start: its time, and the start values that the lanes also get
+  // Block start: its time, and the start values that the lanes also get. The gap is copied first, because
+  // block_gap comes from the west edge, and T_ref + gap is added in two halves, since it is needed only at
+  // the commit.
+  assign time_high = {t_ref[TIME_BITS-1:16], 1'b1} + {12'b0, time_gap_high, time_low[16]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      time_gap <= '0;
+      time_pending <= 1'b0;
+      time_high_pending <= 1'b0;
+      time_low <= '0;
+      time_gap_high <= '0;
       block_time <= '0;
       block_phase <= '0;
       block_freq <= '0;
     end else begin
-      if (block_start) begin
-        block_time <= first ? '0 : t_ref + TIME_BITS'(block_gap);
+      if (gap_valid) begin
+        time_gap <= block_gap;
+      end
+      time_pending <= gap_valid;
+      time_high_pending <= time_pending;
+      if (time_pending) begin
+        time_low <= {1'b0, t_ref[15:0]} + {1'b0, time_gap[15:0]};
+        time_gap_high <= time_gap[GAP_BITS-1:16];
+      end
+      if (time_high_pending) begin
+        block_time <= first ? '0 : {time_high[16:1], time_low[15:0]};
       end
       if (eval_out_valid && state == IDLE) begin
         block_phase <= eval_out_phase;
@@ -255,7 +302,18 @@ module cpi_sequencer
     end
   end
 
-  // commit: numbers, slot, window, history and restart
+  // Commit: numbers, slot, window, history and restart. The next block count is kept ready in a register,
+  // because commits are at least 36 cycles apart.
+  logic [31:0] blocks_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_next <= 32'd1;
+    end else begin
+      blocks_next <= blocks + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks <= '0;
@@ -266,7 +324,7 @@ module cpi_sequencer
       err_restart <= '0;
     end else begin
       if (block_commit) begin
-        blocks <= blocks + 1'b1;
+        blocks <= blocks_next;
         newest_block <= blocks[7:0];
         newest_slot <= slot_next;
         slot_next <= (slot_next == SLOT_BITS'(LAST_SLOT)) ? '0 : slot_next + 1'b1;
@@ -281,6 +339,8 @@ module cpi_sequencer
   end
 
   // history, acquired flag and start-model loads
+  assign first_next = apply_load | (first & ~block_commit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
@@ -314,6 +374,42 @@ module cpi_sequencer
   assign read_issue = (state == PASS) & (read_wait == 3'(PASS_READ_START)) & ~read_toggle;
   assign read_place_next = (read_place + 4'd2 >= 4'(SPB)) ? read_place + 4'd2 - 4'(SPB) : read_place + 4'd2;
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (block_commit) begin
+          state_next = LIVE;
+        end
+      end
+      LIVE: begin
+        if (ls_live_ready) begin
+          state_next = PASS;
+        end
+      end
+      PASS: begin
+        if (read_issue && read_word == BANK_ADDR_BITS'(BANK_WORDS - 1)) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (ls_pass_done) begin
+          state_next = SWEEP1;
+        end
+      end
+      SWEEP1: begin
+        if (sweep1_finish) begin
+          state_next = SWEEP2;
+        end
+      end
+      default: begin
+        if (seq_end) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -330,15 +426,13 @@ module cpi_sequencer
       ls_sweep1_start <= 1'b0;
       ls_sweep2_start <= 1'b0;
     end else begin
+      state <= state_next;
       commit_d <= block_commit;
       first_read <= commit_d;
       ls_sweep1_start <= 1'b0;
       ls_sweep2_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (block_commit) begin
-            state <= LIVE;
-          end
         end
         LIVE: begin
           pass_phase <= '0;
@@ -347,9 +441,6 @@ module cpi_sequencer
           read_toggle <= 1'b0;
           read_word <= '0;
           read_place <= '0;
-          if (ls_live_ready) begin
-            state <= PASS;
-          end
         end
         PASS: begin
           pass_phase <= (pass_phase == 4'(SPB - 1)) ? '0 : pass_phase + 1'b1;
@@ -364,15 +455,11 @@ module cpi_sequencer
           if (read_issue) begin
             read_word <= read_word + 1'b1;
             read_place <= read_place_next;
-            if (read_word == BANK_ADDR_BITS'(BANK_WORDS - 1)) begin
-              state <= DRAIN;
-            end
           end
         end
         DRAIN: begin
           if (ls_pass_done) begin
             ls_sweep1_start <= 1'b1;
-            state <= SWEEP1;
           end
         end
         SWEEP1: begin
@@ -382,7 +469,6 @@ module cpi_sequencer
           if (sweep1_finish) begin
             sweep1_seen <= 1'b0;
             ls_sweep2_start <= 1'b1;
-            state <= SWEEP2;
           end
         end
         default: begin
@@ -391,14 +477,39 @@ module cpi_sequencer
           end
           if (seq_end) begin
             sweep2_seen <= 1'b0;
-            state <= IDLE;
           end
         end
       endcase
     end
   end
 
-  // model: start model, live update, sweep 1
+  // Model: start model, live update, sweep 1. The estimator adds the correction to a base, which is the
+  // block's start values in the live update and the model in sweep 1, so that choice is registered from the
+  // next state. Its live correction is zero while the acquired flag is clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ls_base_phase <= '0;
+      ls_base_freq <= '0;
+    end else if (state_next == LIVE) begin
+      ls_base_phase <= block_phase;
+      ls_base_freq <= block_freq;
+    end else begin
+      ls_base_phase <= model_phase;
+      ls_base_freq <= model_freq;
+    end
+  end
+
+  assign ls_base_rate = model_rate;
+
+  always_comb begin
+    model_rate_next = model_rate;
+    if (apply_load) begin
+      model_rate_next = {init_rate, 8'b0};
+    end else if ((state == LIVE && ls_live_ready) || (sweep1_finish && window_full)) begin
+      model_rate_next = ls_corrected_rate;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       model_phase <= '0;
@@ -406,20 +517,20 @@ module cpi_sequencer
       model_rate <= '0;
       t_ref <= '0;
       applied <= 1'b0;
-    end else if (apply_load) begin
-      model_phase <= {init_phase, 8'b0};
-      model_freq <= {init_freq, 8'b0};
-      model_rate <= {init_rate, 8'b0};
-    end else if (state == LIVE && ls_live_ready) begin
-      model_phase <= block_phase + (acquired ? ls_corr_phase : '0);
-      model_freq <= block_freq + (acquired ? ls_corr_freq : '0);
-      model_rate <= model_rate + (acquired ? ls_corr_rate : '0);
-      t_ref <= block_time;
-      applied <= acquired;
-    end else if (sweep1_finish && window_full) begin
-      model_phase <= model_phase + ls_corr_phase;
-      model_freq <= model_freq + ls_corr_freq;
-      model_rate <= model_rate + ls_corr_rate;
+    end else begin
+      model_rate <= model_rate_next;
+      if (apply_load) begin
+        model_phase <= {init_phase, 8'b0};
+        model_freq <= {init_freq, 8'b0};
+      end else if (state == LIVE && ls_live_ready) begin
+        model_phase <= ls_corrected_phase;
+        model_freq <= ls_corrected_freq;
+        t_ref <= block_time;
+        applied <= acquired;
+      end else if (sweep1_finish && window_full) begin
+        model_phase <= ls_corrected_phase;
+        model_freq <= ls_corrected_freq;
+      end
     end
   end
 
@@ -507,14 +618,27 @@ module cpi_sequencer
   assign ls_tau_slot = first_read ? '0 : SLOT_BITS'(eval_slot + 1'b1);
 
   // ------------------------------------------------------------------
-  // records, in the order live coefficients, live block sum, refined coefficients
+  // Records, in the order live coefficients, live block sum, refined coefficients. The live coefficients are
+  // offered straight from the estimator in the cycle they are ready, and from the model only if the queue
+  // was full then.
+  logic live_push;
 
-  assign push_valid = |push_pending;
-  assign push_kind = push_pending[0] ? KIND_LIVE_MODEL : push_pending[1] ? KIND_BLOCK_SUM : KIND_REFINED_MODEL;
+  assign live_push = (state == LIVE) & ls_live_ready;
+  assign push_valid = live_push | (|push_pending);
+  assign push_kind = (live_push || push_pending[0]) ? KIND_LIVE_MODEL
+                   : push_pending[1] ? KIND_BLOCK_SUM : KIND_REFINED_MODEL;
   assign push_block = newest_block;
-  assign push_data = push_pending[0] || !push_pending[1]
-                   ? {model_rate[MODEL_BITS-1:8], model_freq[MODEL_BITS-1:8], model_phase[MODEL_BITS-1:8]}
-                   : {15'b0, applied, ls_live_residual, 32'($signed(live_q)), 32'($signed(live_i))};
+
+  always_comb begin
+    if (live_push) begin
+      push_data = {ls_corrected_rate[MODEL_BITS-1:8], ls_corrected_freq[MODEL_BITS-1:8],
+                   ls_corrected_phase[MODEL_BITS-1:8]};
+    end else if (push_pending[0] || !push_pending[1]) begin
+      push_data = {model_rate[MODEL_BITS-1:8], model_freq[MODEL_BITS-1:8], model_phase[MODEL_BITS-1:8]};
+    end else begin
+      push_data = {15'b0, applied, ls_live_residual, 32'($signed(live_q)), 32'($signed(live_i))};
+    end
+  end
 
   always_comb begin
     push_taken = '0;
@@ -526,8 +650,8 @@ module cpi_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_pending <= '0;
-    end else if (state == LIVE && ls_live_ready) begin
-      push_pending <= 3'b011;
+    end else if (live_push) begin
+      push_pending <= {2'b01, ~push_ready};
     end else if (sweep1_finish) begin
       push_pending <= 3'b100;
     end else begin

@@ -71,6 +71,7 @@ module marfik_cpi
   logic [9:0]                  sym_i;
   logic [9:0]                  sym_q;
   logic [GAP_BITS-1:0]         block_gap;
+  logic                        gap_valid;
   logic                        block_open;
   logic                        ctrl_enable;
   logic                        clear_short;
@@ -99,6 +100,7 @@ module marfik_cpi
     .sym_i(sym_i),
     .sym_q(sym_q),
     .block_gap(block_gap),
+    .gap_valid(gap_valid),
     .block_open(block_open),
     .clear_short(clear_short),
     .clear_orphan(clear_orphan),
@@ -258,8 +260,13 @@ module marfik_cpi
   logic [MODEL_BITS-1:0]       ls_corr_phase;
   logic [MODEL_BITS-1:0]       ls_corr_freq;
   logic [MODEL_BITS-1:0]       ls_corr_rate;
+  logic [MODEL_BITS-1:0]       ls_base_phase;
+  logic [MODEL_BITS-1:0]       ls_base_freq;
+  logic [MODEL_BITS-1:0]       ls_base_rate;
+  logic [MODEL_BITS-1:0]       ls_corrected_phase;
+  logic [MODEL_BITS-1:0]       ls_corrected_freq;
+  logic [MODEL_BITS-1:0]       ls_corrected_rate;
   logic                        ls_eval_valid;
-  logic [TAU_BITS-1:0]         ls_eval_tau;
   logic [MODEL_BITS-1:0]       ls_eval_phase;
 
   logic                        push_valid;
@@ -276,6 +283,7 @@ module marfik_cpi
     .block_commit(sym_commit),
     .block_open(block_open),
     .block_gap(block_gap),
+    .gap_valid(gap_valid),
     .ctrl_window(ctrl_window),
     .period(period),
     .init_phase(init_phase),
@@ -327,8 +335,13 @@ module marfik_cpi
     .ls_corr_phase(ls_corr_phase),
     .ls_corr_freq(ls_corr_freq),
     .ls_corr_rate(ls_corr_rate),
+    .ls_base_phase(ls_base_phase),
+    .ls_base_freq(ls_base_freq),
+    .ls_base_rate(ls_base_rate),
+    .ls_corrected_phase(ls_corrected_phase),
+    .ls_corrected_freq(ls_corrected_freq),
+    .ls_corrected_rate(ls_corrected_rate),
     .ls_eval_valid(ls_eval_valid),
-    .ls_eval_tau(ls_eval_tau),
     .ls_eval_phase(ls_eval_phase),
     .push_valid(push_valid),
     .push_ready(push_ready),
@@ -373,8 +386,13 @@ module marfik_cpi
     .corr_phase(ls_corr_phase),
     .corr_freq(ls_corr_freq),
     .corr_rate(ls_corr_rate),
+    .base_phase(ls_base_phase),
+    .base_freq(ls_base_freq),
+    .base_rate(ls_base_rate),
+    .corrected_phase(ls_corrected_phase),
+    .corrected_freq(ls_corrected_freq),
+    .corrected_rate(ls_corrected_rate),
     .eval_valid(ls_eval_valid),
-    .eval_tau(ls_eval_tau),
     .eval_phase(ls_eval_phase),
     .apb_active(ram_active),
     .apb_req(ram_req),
