@@ -52,6 +52,7 @@ R16 come from a second reading of the plan.
      - high
      - Lane regions are sized from the trial synthesis at about 70% local density.
      - placement record in ``runs/`` with the density of each lane region and the congestion at global route
+       (open: the lane regions are not applied yet and no run has reached global route)
    * - R6
      - The cell estimate left out most of the CORDIC and the estimator's multipliers.
      - medium
@@ -63,7 +64,7 @@ R16 come from a second reading of the plan.
      - medium
      - The SRAM clock pins are clocked about 0.7 ns ahead of the flops around them.
      - clock-tree record with the SRAM clock-pin arrivals against the register mean, and sign-off hold slack
-       at both corners
+       at both corners (open: no clock tree yet; before it the SRAM data inputs miss hold by 0.74 ns)
    * - R8
      - An APB reset during a weight write that the core holds clears request, address and data together, and
        the core writes zeros into a weight word that a core reset keeps.

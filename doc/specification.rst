@@ -209,16 +209,16 @@ from the edge that accepts the 36th symbol.
    evaluated model unchanged. Either way the model is now referred to the new block (``T_ref = T``). The
    block's time and residual are written to the phase SRAM, and the live coefficient and live block-sum
    records are queued.
-3. Pass start (8 cycles). The first bank words are read and the first slot's model is evaluated.
+3. Pass start (about 10 cycles). The first bank words are read and the first slot's model is evaluated.
 4. Pass, 2016 / LANES cycles (504). Each lane reads its bank every second cycle and dechirps one stored symbol
    a cycle, slot 0 to slot 55 in order. Every slot is dechirped under the model evaluated at its own time
    (``tau = T_slot - T_ref``), and the CORDIC writes its residual into the phase SRAM. All 56 slots are
    processed whatever ``H``; the estimator ignores slots that are not valid.
-5. Drain (17 cycles). The tree and CORDIC empty.
-6. Sweep 1 (N + 7 cycles). If ``H >= N`` the correction over positions 0 to N - 1 is added to the model
+5. Drain (about 18 cycles). The tree and CORDIC empty.
+6. Sweep 1 (N + about 10 cycles). If ``H >= N`` the correction over positions 0 to N - 1 is added to the model
    and the acquired flag is set. Otherwise the model is unchanged. The refined coefficient record is queued in
    either case.
-7. Sweep 2 (N + 11 cycles). If the acquired flag is set, the residuals of sweep 1 (``u[k]``, unwrapped
+7. Sweep 2 (N + about 15 cycles). If the acquired flag is set, the residuals of sweep 1 (``u[k]``, unwrapped
    if sweep 1 unwrapped them) are taken again against the refined model,
    ``u2[k] = wrap16(u[k] - (c(tau_k) >>> 24))``. Here ``c(tau)`` is the phase of the correction
    ``(dphi, df, dr)`` of sweep 1 evaluated at ``tau_k = T_k - T_ref`` by the model formula, read as a signed
@@ -228,10 +228,13 @@ from the edge that accepts the 36th symbol.
 The three records of a block leave in this order: live coefficients, live block sum, refined coefficients.
 While the sequence runs (from the edge that accepts the 36th symbol until sweep 2 ends), ``pilot_ready`` is
 low, so a block that starts early waits at its first symbol and no symbol is lost. The whole sequence takes
-678 cycles with 4 lanes and N = 56 (510 with 6 lanes), so a block period of 714 cycles (546 with 6 lanes) is
-the shortest that never stalls. The interface specification guarantees 760 cycles (600 with 6 lanes).
+691 cycles with 4 lanes and N = 56 (bench run ``test=workload``), so a block period of 727 cycles is the
+shortest that never stalls. The interface specification guarantees 760 cycles (600 with 6 lanes).
 
-The live update budget is split as follows. The three spare cycles are kept for wire stages.
+The plan split the live update budget as follows, with three spare cycles for wire stages. As built, the
+live update takes 24 cycles (bench run ``test=workload``), the limit. The lane tree has a third stage, so that
+its add has a full cycle after the captures from lanes far apart, and the correction is added to the model
+in two halves. Together with one cycle more than the plan's stages elsewhere, that used the spare cycles.
 
 ======================  ======
 stage                   cycles
