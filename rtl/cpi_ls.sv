@@ -72,16 +72,19 @@ module cpi_ls
   localparam int LAST_SLOT = HISTORY_BLOCKS - 1;
 
   // Stages of a sweep position, counted from its phase SRAM read: the read word in stage 3, the unwrap in
-  // stage 4, tau in stage 5 (and the evaluator's result EVAL_STAGES later), the multiplier operand chosen in
-  // stage 5 (sweep 1) or RESIDUAL_STAGE (sweep 2), and the weights read three cycles before the products.
+  // stage 4, tau in stage 5, the evaluation in the next one, once the sequencer has copied tau, and its result
+  // EVAL_STAGES later, the multiplier operand chosen in stage 5 (sweep 1) or RESIDUAL_STAGE (sweep 2), and the
+  // weights read four cycles before the products, which take their Booth digits a cycle after the read word.
   localparam int WORD_STAGE = 3;
   localparam int UNWRAP_STAGE = 4;
   localparam int TAU_STAGE = 5;
+  localparam int EVAL_STAGE = TAU_STAGE + 1;
   localparam int UNWRAPPED_STAGE = 5;
-  localparam int RESIDUAL_STAGE = TAU_STAGE + EVAL_STAGES + 1;
+  localparam int RESIDUAL_STAGE = EVAL_STAGE + EVAL_STAGES + 1;
+  localparam int RESIDUAL_DELAY = EVAL_STAGE + EVAL_STAGES - UNWRAPPED_STAGE;
   localparam int SWEEP_STAGES = RESIDUAL_STAGE;
-  localparam int FIRST_WEIGHT_READ = UNWRAPPED_STAGE - 2;
-  localparam int SECOND_WEIGHT_READ = RESIDUAL_STAGE - 2;
+  localparam int FIRST_WEIGHT_READ = UNWRAPPED_STAGE - 3;
+  localparam int SECOND_WEIGHT_READ = RESIDUAL_STAGE - 3;
 
   localparam logic [1:0] TARGET_LIVE = 2'd0;
   localparam logic [1:0] TARGET_SWEEP1 = 2'd1;
@@ -208,7 +211,9 @@ module cpi_ls
 
   // ------------------------------------------------------------------
   // Slot times: the difference to the block time, its low half first, then the high half and the saturation
-  // to s27. The block time is copied locally, since it is set at the block start, long before the commit.
+  // to s27. The block time is copied locally, since it is set at the block start, long before the commit. A
+  // slot time read at one pass evaluation is needed at the next, 36/LANES cycles later (6 at six lanes): it
+  // is ready five cycles after its read, and the sequencer copies it in the sixth.
 
   localparam int TIME_HALF = TIME_BITS / 2;
 
@@ -219,10 +224,11 @@ module cpi_ls
   logic [TIME_HALF:0]     difference_high;
   logic [TIME_BITS-1:0]   time_difference;
 
+  assign time_difference = {difference_high[TIME_HALF:1], difference_low[TIME_HALF-1:0]};
+
   // high half minus the borrow of the low half, as one adder with the borrow in an extra low bit
   assign difference_high = {slot_time_high, 1'b1}
                          + {~reference_time[TIME_BITS-1:TIME_HALF], ~difference_low[TIME_HALF]};
-  assign time_difference = {difference_high[TIME_HALF:1], difference_low[TIME_HALF-1:0]};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,7 +395,7 @@ module cpi_ls
   end
 
   // Sweep 2 takes only the low 16 bits of u, so those are what wait for the evaluator.
-  logic [EVAL_STAGES-1:0][ANGLE_BITS-1:0] unwrapped_delay;
+  logic [RESIDUAL_DELAY-1:0][ANGLE_BITS-1:0] unwrapped_delay;
   logic [ANGLE_BITS-1:0]                  second_residual;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -401,22 +407,23 @@ module cpi_ls
       if (stage[UNWRAP_STAGE]) begin
         unwrapped <= unwrap_next;
       end
-      unwrapped_delay <= {unwrapped_delay[EVAL_STAGES-2:0], unwrapped[ANGLE_BITS-1:0]};
+      unwrapped_delay <= {unwrapped_delay[RESIDUAL_DELAY-2:0], unwrapped[ANGLE_BITS-1:0]};
       if (stage[RESIDUAL_STAGE - 1]) begin
-        second_residual <= unwrapped_delay[EVAL_STAGES-1] - eval_phase[MODEL_BITS-1:MODEL_BITS-ANGLE_BITS];
+        second_residual <= unwrapped_delay[RESIDUAL_DELAY-1] - eval_phase[MODEL_BITS-1:MODEL_BITS-ANGLE_BITS];
       end
     end
   end
 
-  assign eval_valid = second & stage[TAU_STAGE];
+  assign eval_valid = second & stage[EVAL_STAGE];
 
   // ------------------------------------------------------------------
   // Multiply-accumulates. The operand is registered first. The product stage forms the rows of each weight
   // times the operand and reduces them to PRODUCT_ROWS; the sum stage adds them to the carry-save running sum
-  // (sweep 1) or partial sum (live update, sweep 2); the resolve stage adds the two rows of the correction.
+  // (sweep 1) or partial sum (live update, sweep 2); the resolve stages add the two rows of the correction.
 
-  localparam int PRODUCT_IN = WEIGHT_BITS + 1;
-  localparam int PRODUCT_ROWS = 5;
+  localparam int WEIGHT_DIGITS = (WEIGHT_BITS + 1) / 2;
+  localparam int PRODUCT_IN = WEIGHT_DIGITS + 1;
+  localparam int PRODUCT_ROWS = 4;
   localparam int WEIGHT_SIGN = WEIGHT_BITS - 1;
 
   typedef logic [MAC_BITS-1:0] mac_t;
@@ -448,16 +455,21 @@ module cpi_ls
     return level;
   endfunction
 
-  // Rows of weight*operand: one shifted copy of the operand per weight bit. The weight's sign bit weighs
-  // -2^20, so its row is the complement and the +1 of the negation is a row of its own.
-  function automatic mac_rows_t product_rows(logic [WEIGHT_BITS-1:0] weight, mac_t operand);
+  // Radix-4 Booth rows of weight*operand: digit k of the weight is -2*w[2k+1] + w[2k] + w[2k-1], taken as
+  // once or twice the operand and negated as complement plus one. The +1s share one row.
+  function automatic mac_rows_t product_rows(logic [WEIGHT_DIGITS-1:0] once, logic [WEIGHT_DIGITS-1:0] twice,
+                                             logic [WEIGHT_DIGITS-1:0] negative, mac_t operand);
     mac_rows_t rows;
+    mac_t      multiple;
+    mac_t      negation;
     rows = '0;
-    for (int j = 0; j < WEIGHT_SIGN; j++) begin
-      rows[j] = weight[j] ? operand << j : '0;
+    negation = '0;
+    for (int k = 0; k < WEIGHT_DIGITS; k++) begin
+      multiple = ({MAC_BITS{once[k]}} & operand) | ({MAC_BITS{twice[k]}} & operand << 1);
+      rows[k] = (negative[k] ? ~multiple : multiple) << (2 * k);
+      negation[2*k] = negative[k];
     end
-    rows[WEIGHT_SIGN] = weight[WEIGHT_SIGN] ? ~operand << WEIGHT_SIGN : '0;
-    rows[WEIGHT_SIGN+1] = mac_t'(weight[WEIGHT_SIGN]) << WEIGHT_SIGN;
+    rows[WEIGHT_DIGITS] = negation;
     return rows;
   endfunction
 
@@ -494,8 +506,41 @@ module cpi_ls
     end
   end
 
-  // Products. What the sum stage does with them is decoded here, so its wide selects and enables are flops.
+  // Booth digits of the three weights, from the read word of the cycle before
   logic [2:0][WEIGHT_BITS-1:0]      weights;
+  logic [2:0][WEIGHT_BITS+1:0]      weights_padded;
+  logic [2:0][WEIGHT_DIGITS-1:0]    digit_once;
+  logic [2:0][WEIGHT_DIGITS-1:0]    digit_twice;
+  logic [2:0][WEIGHT_DIGITS-1:0]    digit_negative;
+
+  assign weights[0] = weight_word[20:0];
+  assign weights[1] = weight_word[41:21];
+  assign weights[2] = weight_word[62:42];
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      weights_padded[n] = {weights[n][WEIGHT_SIGN], weights[n], 1'b0};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      digit_once <= '0;
+      digit_twice <= '0;
+      digit_negative <= '0;
+    end else begin
+      for (int n = 0; n < 3; n++) begin
+        for (int k = 0; k < WEIGHT_DIGITS; k++) begin
+          digit_once[n][k] <= weights_padded[n][2*k+1] ^ weights_padded[n][2*k];
+          digit_twice[n][k] <= (weights_padded[n][2*k+2] & ~weights_padded[n][2*k+1] & ~weights_padded[n][2*k])
+                             | (~weights_padded[n][2*k+2] & weights_padded[n][2*k+1] & weights_padded[n][2*k]);
+          digit_negative[n][k] <= weights_padded[n][2*k+2] & ~(weights_padded[n][2*k+1] & weights_padded[n][2*k]);
+        end
+      end
+    end
+  end
+
+  // Products. What the sum stage does with them is decoded here, so its wide selects and enables are flops.
   mac_rows_t [2:0]                  product_tree;
   logic                             product_valid;
   logic [1:0]                       product_target;
@@ -506,13 +551,10 @@ module cpi_ls
   logic                             product_partial;
   mac_t [2:0][PRODUCT_ROWS-1:0]     product;
 
-  assign weights[0] = weight_word[20:0];
-  assign weights[1] = weight_word[41:21];
-  assign weights[2] = weight_word[62:42];
-
   always_comb begin
     for (int n = 0; n < 3; n++) begin
-      product_tree[n] = compress(product_rows(weights[n], mac_t'(factor)), PRODUCT_IN, 4);
+      product_tree[n] = compress(product_rows(digit_once[n], digit_twice[n], digit_negative[n], mac_t'(factor)),
+                                 PRODUCT_IN, 3);
     end
   end
 
@@ -560,7 +602,7 @@ module cpi_ls
       sum_rows[n][PRODUCT_ROWS-1:0] = product[n];
       sum_rows[n][PRODUCT_ROWS] = product_sweep1 ? accumulator[n][0] : partial[n][0];
       sum_rows[n][PRODUCT_ROWS+1] = product_sweep1 ? accumulator[n][1] : partial[n][1];
-      sum_tree[n] = compress(sum_rows[n], PRODUCT_ROWS + 2, 4);
+      sum_tree[n] = compress(sum_rows[n], PRODUCT_ROWS + 2, 3);
     end
   end
 
@@ -618,6 +660,7 @@ module cpi_ls
   logic [2:0][MODEL_BITS-1:0] base_sum;
   logic [2:0][MODEL_BITS-1:0] base_majority;
   logic [2:0][MODEL_BITS-1:0] base_carry;
+  logic [2:0][HALF+1:0]       corr_low_sum;
   logic [2:0][HALF:0]         corr_low;
   logic [2:0][HALF:0]         corrected_low;
   logic [2:0][HALF:0]         corr_high;
@@ -643,6 +686,7 @@ module cpi_ls
       base_sum[n] = base[n] ^ kept_sum[n] ^ kept_carry[n];
       base_majority[n] = (base[n] & kept_sum[n]) | (base[n] & kept_carry[n]) | (kept_sum[n] & kept_carry[n]);
       base_carry[n] = {base_majority[n][MODEL_BITS-2:0], kept_in[n]};
+      corr_low_sum[n] = {1'b0, kept_sum[n][HALF-1:0], 1'b1} + {1'b0, kept_carry[n][HALF-1:0], kept_in[n]};
       corr_high[n] = {kept_sum[n][MODEL_BITS-1:HALF], 1'b1}
                    + {kept_carry[n][MODEL_BITS-1:HALF], corr_low[n][HALF]};
       corrected_high[n] = {base_sum[n][MODEL_BITS-1:HALF], 1'b1}
@@ -666,7 +710,7 @@ module cpi_ls
       sweep1_done <= 1'b0;
     end else begin
       for (int n = 0; n < 3; n++) begin
-        corr_low[n] <= ({1'b0, kept_sum[n][HALF-1:0], 1'b1} + {1'b0, kept_carry[n][HALF-1:0], kept_in[n]}) >> 1;
+        corr_low[n] <= corr_low_sum[n][HALF+1:1];
         corrected_low[n] <= {1'b0, base_sum[n][HALF-1:0]} + {1'b0, base_carry[n][HALF-1:0]};
       end
       corr_phase <= {corr_high[0][HALF:1], corr_low[0][HALF-1:0]};

@@ -1,9 +1,10 @@
 // Evaluates the phase model at a time offset tau, one evaluation per cycle in five register stages.
 // Both products are built as carry-save trees: the rows of r*tau are reduced in stage 1, joined with f and
 // taken to two rows in stage 2, and added to f + h in stage 3; tau*(f + h) takes radix-4 Booth rows, which
-// stage 4 reduces together with phi to two rows and stage 5 adds. f(tau) is derived from f + h as
-// 2*(f + h) - f plus bit 16 of r*tau. tau travels down the pipeline. phi, f and r are registered in stage 1 and
-// must hold from in_valid until out_valid, which they do because every caller changes them only between runs.
+// stage 4 reduces together with phi to six rows and stage 5 to two, which it adds. f(tau) is derived from
+// f + h as 2*(f + h) - f plus bit 16 of r*tau. tau travels down the pipeline. phi, f and r are registered in
+// stage 1 and must hold from in_valid until out_valid, which they do because every caller changes them only
+// between runs.
 module cpi_model_eval
   import cpi_pkg::*;
 (
@@ -22,7 +23,8 @@ module cpi_model_eval
   // r*tau is needed modulo 2^57, because h = (r*tau) >>> 17 is used modulo 2^40
   localparam int RT_BITS = MODEL_BITS + 17;
   localparam int TREE_ROWS = TAU_BITS + 1;
-  localparam int TREE_OUT = 6;
+  localparam int TREE_OUT = 9;
+  localparam int PHASE_OUT = 6;
   localparam int SIGN = TAU_BITS - 1;
   localparam int DIGITS = (TAU_BITS + 1) / 2;
   localparam int HALF = MODEL_BITS / 2;
@@ -80,7 +82,7 @@ module cpi_model_eval
   logic [MODEL_BITS-1:0] freq_1;
 
   assign rate_rows = product_rows(row_t'(signed'(in_rate)), in_tau);
-  assign rate_tree = compress(rate_rows, TREE_ROWS, 4);
+  assign rate_tree = compress(rate_rows, TREE_ROWS, 3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,7 +115,7 @@ module cpi_model_eval
     rate_rows_2[TREE_OUT-1:0] = rate_sum_1;
   end
 
-  assign rate_pair = compress(rate_rows_2, TREE_OUT, 3);
+  assign rate_pair = compress(rate_rows_2, TREE_OUT, 4);
   assign rate_low = 18'(rate_pair[0][16:0]) + 18'(rate_pair[1][16:0]);
 
   always_comb begin
@@ -169,14 +171,13 @@ module cpi_model_eval
     end
   end
 
-  // stage 4, phi + tau*(f + h) modulo 2^40 to two rows, and the low half of f(tau) = 2*(f + h) + r*tau[16] - f
+  // stage 4, phi + tau*(f + h) modulo 2^40 to six rows, and the low half of f(tau) = 2*(f + h) + r*tau[16] - f
   rows_t                 phase_rows;
-  rows_t                 phase_pair;
+  rows_t                 phase_tree;
   row_t                  digit_multiple;
   row_t                  negation;
   logic [MODEL_BITS-1:0] freq_double;
-  logic [MODEL_BITS-1:0] phase_sum_4;
-  logic [MODEL_BITS-1:0] phase_carry_4;
+  logic [PHASE_OUT-1:0][MODEL_BITS-1:0] phase_sum_4;
   logic [HALF:0]         freq_low_4;
   logic [HALF-1:0]       freq_high_4;
 
@@ -193,26 +194,36 @@ module cpi_model_eval
     phase_rows[DIGITS+1] = row_t'(phase_1);
   end
 
-  assign phase_pair = compress(phase_rows, DIGITS + 2, 6);
+  assign phase_tree = compress(phase_rows, DIGITS + 2, 3);
   assign freq_double = {freq_h_3[MODEL_BITS-2:0], rate_bit_3};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_sum_4 <= '0;
-      phase_carry_4 <= '0;
       freq_low_4 <= '0;
       freq_high_4 <= '0;
     end else begin
-      phase_sum_4 <= phase_pair[0][MODEL_BITS-1:0];
-      phase_carry_4 <= phase_pair[1][MODEL_BITS-1:0];
+      for (int j = 0; j < PHASE_OUT; j++) begin
+        phase_sum_4[j] <= phase_tree[j][MODEL_BITS-1:0];
+      end
       freq_low_4 <= {1'b0, freq_double[HALF-1:0]} - {1'b0, freq_1[HALF-1:0]};
       freq_high_4 <= freq_double[MODEL_BITS-1:HALF];
     end
   end
 
   // stage 5, phi(tau), and f(tau) with the borrow of its low half in an extra low bit
-  logic [HALF:0] freq_high_5;
+  rows_t                 phase_rows_5;
+  rows_t                 phase_pair;
+  logic [HALF:0]         freq_high_5;
 
+  always_comb begin
+    phase_rows_5 = '0;
+    for (int j = 0; j < PHASE_OUT; j++) begin
+      phase_rows_5[j] = row_t'(phase_sum_4[j]);
+    end
+  end
+
+  assign phase_pair = compress(phase_rows_5, PHASE_OUT, 3);
   assign freq_high_5 = {freq_high_4, 1'b1} + {~freq_1[MODEL_BITS-1:HALF], ~freq_low_4[HALF]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -220,7 +231,7 @@ module cpi_model_eval
       out_phase <= '0;
       out_freq <= '0;
     end else begin
-      out_phase <= phase_sum_4 + phase_carry_4;
+      out_phase <= phase_pair[0][MODEL_BITS-1:0] + phase_pair[1][MODEL_BITS-1:0];
       out_freq <= {freq_high_5[HALF:1], freq_low_4[HALF-1:0]};
     end
   end

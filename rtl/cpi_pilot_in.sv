@@ -2,8 +2,8 @@
 // Each accepted symbol is registered with its place in the block (lane and lane-symbol group), so the writer
 // and the sequencer work from flops. The commit of a block, its 36th symbol, is also given before the
 // accepting edge, because pilot_ready must fall in the very next cycle and a waiting APB SRAM access must not
-// start in the commit cycle. A start symbol's gap goes straight into block_gap, unless it drops an open
-// block: then the port value is registered first and added to the dropped block's gap one cycle later.
+// start in the commit cycle. A start symbol's gap is registered here, at the port, and the sequencer forms
+// the block's effective gap from it.
 module cpi_pilot_in
   import cpi_pkg::*;
 (
@@ -32,8 +32,8 @@ module cpi_pilot_in
   output logic [GROUP_BITS-1:0] sym_group,
   output logic [9:0]            sym_i,
   output logic [9:0]            sym_q,
-  output logic [GAP_BITS-1:0]   block_gap,
-  output logic                  gap_valid,
+  output logic [15:0]           start_gap,
+  output logic                  start_drop,
   output logic                  block_open,
 
   // error counts
@@ -47,9 +47,9 @@ module cpi_pilot_in
 
   // After a start symbol that drops an open block, the lanes that never saw a first symbol of the dropped
   // block still hold its model as pending. We hold pilot_ready low for 5 cycles, so none of them takes the
-  // stale one. The new block's evaluation starts a cycle late, behind the gap sum, and its load comes
-  // EVAL_STAGES + 1 cycles after the accepting edge, which is exactly in time for a symbol accepted after the
-  // hold. A longer evaluation needs a longer hold, and the interface specification fixes it at 5 cycles.
+  // stale one. The new block's load comes EVAL_STAGES + 1 cycles after the accepting edge, which is exactly in
+  // time for a symbol accepted after the hold. A longer evaluation needs a longer hold, and the interface
+  // specification fixes it at 5 cycles.
   localparam int DROP_HOLD = 5;
 
   logic                  accept;
@@ -58,10 +58,6 @@ module cpi_pilot_in
   logic                  last_place;
   logic [LANE_BITS-1:0]  lane_count;
   logic [GROUP_BITS-1:0] group_count;
-  logic [15:0]           start_gap;
-  logic                  start_drop;
-  logic                  gap_late;
-  logic [GAP_BITS:0]     gap_sum;
   logic [2:0]            hold_count;
   logic [2:0]            hold_next;
   logic                  busy_next;
@@ -94,31 +90,16 @@ module cpi_pilot_in
     end
   end
 
-  // effective gap: the port value, or after a drop the dropped block's gap plus the port value, saturated
-  assign gap_sum = {1'b0, block_gap} + (GAP_BITS + 1)'(start_gap);
-
+  // start symbol's gap, and whether it drops an open block, valid with sym_start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_gap <= '0;
       start_gap <= '0;
       start_drop <= 1'b0;
-      gap_late <= 1'b0;
-    end else begin
-      if (accept && pilot_start) begin
-        start_gap <= pilot_gap;
-        start_drop <= block_open;
-      end
-      if (accept && pilot_start && !block_open) begin
-        block_gap <= GAP_BITS'(pilot_gap);
-      end else if (sym_start && start_drop) begin
-        block_gap <= gap_sum[GAP_BITS] ? {GAP_BITS{1'b1}} : gap_sum[GAP_BITS-1:0];
-      end
-      gap_late <= sym_start & start_drop;
+    end else if (accept && pilot_start) begin
+      start_gap <= pilot_gap;
+      start_drop <= block_open;
     end
   end
-
-  // block_gap holds the new block's gap from the cycle of sym_start, or from the next one after a drop
-  assign gap_valid = (sym_start & ~start_drop) | gap_late;
 
   // framing
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,4 +1,7 @@
-// Four-record result queue; entry 0 is the output register of the east port
+// Four-record result queue: the output register of the east port and a three-entry ring behind it.
+// A push goes into the output register when it is empty and into the ring otherwise, so only the output
+// register and the ring's counters depend on result_ready, which arrives late from the east side. A push into
+// an empty ring while the output record is taken is written into the ring and passed on at once.
 module cpi_result_out
   import cpi_pkg::*;
 (
@@ -20,44 +23,70 @@ module cpi_result_out
   output logic [95:0] result_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int RING = 3;
   localparam int RECORD_BITS = 106;
 
-  logic [DEPTH-1:0]                  filled;
-  logic [DEPTH-1:0][RECORD_BITS-1:0] entry;
+  logic                              output_full;
+  logic [RECORD_BITS-1:0]            output_record;
+  logic [RING-1:0][RECORD_BITS-1:0]  ring;
+  logic [1:0]                        ring_count;
+  logic [1:0]                        ring_read;
+  logic [1:0]                        ring_write;
   logic [RECORD_BITS-1:0]            record;
   logic                              push;
   logic                              pop;
+  logic                              to_ring;
+  logic                              from_ring;
+  logic                              ring_empty;
 
   assign record = {push_kind, push_block, push_data};
-  assign push_ready = ~filled[DEPTH-1];
+  assign push_ready = ~(output_full & (ring_count == 2'(RING)));
   assign push = push_valid & push_ready;
-  assign pop = filled[0] & result_ready;
+  assign pop = output_full & result_ready;
+  assign ring_empty = ring_count == 2'd0;
+  assign to_ring = push & output_full;
+  assign from_ring = pop & (~ring_empty | to_ring);
 
-  // Entries move down on a pop, and a push lands in the first free entry after the move.
+  // ring, written without regard to result_ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filled <= '0;
-      entry <= '0;
+      ring <= '0;
+      ring_count <= '0;
+      ring_read <= '0;
+      ring_write <= '0;
     end else begin
-      for (int n = 0; n < DEPTH; n++) begin
-        if (pop && n < DEPTH - 1 && filled[(n + 1) % DEPTH]) begin
-          entry[n] <= entry[(n + 1) % DEPTH];
-        end else if (push && (pop ? filled[n] : (!filled[n] && (n == 0 || filled[(n + DEPTH - 1) % DEPTH])))) begin
-          entry[n] <= record;
-        end
+      ring_count <= ring_count + 2'(to_ring) - 2'(from_ring);
+      if (to_ring) begin
+        ring[ring_write] <= record;
+        ring_write <= (ring_write == 2'(RING - 1)) ? '0 : ring_write + 1'b1;
       end
-      if (push && !pop) begin
-        filled <= {filled[DEPTH-2:0], 1'b1};
-      end else if (pop && !push) begin
-        filled <= {1'b0, filled[DEPTH-1:1]};
+      if (from_ring) begin
+        ring_read <= (ring_read == 2'(RING - 1)) ? '0 : ring_read + 1'b1;
       end
     end
   end
 
-  assign result_valid = filled[0];
-  assign result_kind = entry[0][RECORD_BITS-1:RECORD_BITS-2];
-  assign result_block = entry[0][RECORD_BITS-3:96];
-  assign result_data = entry[0][95:0];
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_full <= 1'b0;
+      output_record <= '0;
+    end else begin
+      if (pop) begin
+        output_full <= ~ring_empty | to_ring;
+        if (!ring_empty || to_ring) begin
+          output_record <= ring_empty ? record : ring[ring_read];
+        end
+      end else if (!output_full && push) begin
+        output_full <= 1'b1;
+        output_record <= record;
+      end
+    end
+  end
+
+  assign result_valid = output_full;
+  assign result_kind = output_record[RECORD_BITS-1:RECORD_BITS-2];
+  assign result_block = output_record[RECORD_BITS-3:96];
+  assign result_data = output_record[95:0];
 
 endmodule

@@ -14,8 +14,8 @@ module cpi_sequencer
   input  logic                        block_start,
   input  logic                        block_commit,
   input  logic                        block_open,
-  input  logic [GAP_BITS-1:0]         block_gap,
-  input  logic                        gap_valid,
+  input  logic [15:0]                 start_gap,
+  input  logic                        start_drop,
 
   // registers
   input  logic [1:0]                  ctrl_window,
@@ -125,38 +125,52 @@ module cpi_sequencer
   logic [MODEL_BITS-1:0] eval_out_freq;
 
   logic                  first;
-  logic                  first_next;
   logic                  pass_eval;
   logic [3:0]            pass_phase;
   logic [SLOT_BITS:0]    eval_slot;
-  logic                  tau_from_gap;
-  logic                  tau_from_slot;
   logic                  model_from_correction;
   logic [MODEL_BITS-1:0] model_rate_next;
   logic [MODEL_BITS-1:0] eval_rate;
+  logic [GAP_BITS-1:0]   block_gap;
+  logic [GAP_BITS:0]     gap_sum;
+  logic [GAP_BITS-1:0]   gap_next;
+  logic                  gap_ready;
+  logic [TAU_BITS-1:0]   eval_tau;
 
   assign pass_eval = (state == PASS) & (pass_phase == '0) & (eval_slot != (SLOT_BITS + 1)'(HISTORY_BLOCKS));
 
-  // The time offset reaches the evaluator's first multiplier through one AND-OR level, so its selects are
-  // flops loaded from the next state: the block's gap in IDLE (zero for the first block) and the estimator's
-  // slot time in the pass and in sweep 2. The rate, the other factor, has its own copy, which takes the next
-  // model rate or, in sweep 2, the correction.
+  // Effective gap of a new block: the start symbol's gap, or after a drop the dropped block's gap plus it,
+  // saturated.
+  assign gap_sum = {1'b0, block_gap} + (GAP_BITS + 1)'(start_gap);
+  assign gap_next = !start_drop ? GAP_BITS'(start_gap)
+                  : gap_sum[GAP_BITS] ? {GAP_BITS{1'b1}} : gap_sum[GAP_BITS-1:0];
+
+  // Both factors of the evaluator's first multiplier come straight from flops: the time offset, which is the
+  // block's gap (zero for the first block) in the cycle after its start symbol and otherwise the estimator's
+  // slot time, copied a cycle late; and the rate, which takes the next model rate or, in sweep 2, the
+  // correction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tau_from_gap <= 1'b0;
-      tau_from_slot <= 1'b0;
+      block_gap <= '0;
+      gap_ready <= 1'b0;
+      eval_tau <= '0;
       model_from_correction <= 1'b0;
       eval_rate <= '0;
     end else begin
-      tau_from_gap <= (state_next == IDLE) & ~first_next;
-      tau_from_slot <= (state_next == PASS) | (state_next == SWEEP2);
+      if (block_start) begin
+        block_gap <= gap_next;
+        eval_tau <= first ? '0 : TAU_BITS'(gap_next);
+      end else begin
+        eval_tau <= ls_tau;
+      end
+      gap_ready <= block_start;
       model_from_correction <= state_next == SWEEP2;
       eval_rate <= (state_next == SWEEP2) ? ls_corr_rate : model_rate_next;
     end
   end
 
-  assign eval_in_valid = gap_valid | pass_eval | ls_eval_valid;
-  assign eval_in_tau = ({TAU_BITS{tau_from_gap}} & TAU_BITS'(block_gap)) | ({TAU_BITS{tau_from_slot}} & ls_tau);
+  assign eval_in_valid = gap_ready | pass_eval | ls_eval_valid;
+  assign eval_in_tau = eval_tau;
   assign eval_in_phase = model_from_correction ? ls_corr_phase : model_phase;
   assign eval_in_freq = model_from_correction ? ls_corr_freq : model_freq;
   assign eval_in_rate = eval_rate;
@@ -186,7 +200,6 @@ module cpi_sequencer
 
   logic [MODEL_BITS-1:0] block_phase;
   logic [MODEL_BITS-1:0] block_freq;
-  logic [GAP_BITS-1:0]   time_gap;
   logic                  time_pending;
   logic                  time_high_pending;
   logic [16:0]           time_low;
@@ -222,15 +235,22 @@ module cpi_sequencer
   logic [SLOT_BITS-1:0]      sum_count;
   logic                      sweep1_finish;
 
-  // Largest gap P * (4 + N) / 4, with N as selected now. It is registered, so a commit compares against
-  // PERIOD and WINDOW as they were one cycle before.
-  assign period_wide = GAP_BITS'(period);
+  // Largest gap P * (4 + N) / 4, with N as selected now. PERIOD and WINDOW come from the register file, so
+  // they are copied first, and a commit compares against them as they were two cycles before.
+  logic [15:0] period_copy;
+  logic [1:0]  window_copy;
+
+  assign period_wide = GAP_BITS'(period_copy);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      period_copy <= '0;
+      window_copy <= '0;
       gap_limit <= '0;
     end else begin
-      case (ctrl_window)
+      period_copy <= period;
+      window_copy <= ctrl_window;
+      case (window_copy)
         2'd0: gap_limit <= (period_wide << 1) + period_wide;
         2'd1: gap_limit <= (period_wide << 2) + period_wide;
         2'd2: gap_limit <= (period_wide << 3) + period_wide;
@@ -267,14 +287,12 @@ module cpi_sequencer
     end
   end
 
-  // Block start: its time, and the start values that the lanes also get. The gap is copied first, because
-  // block_gap comes from the west edge, and T_ref + gap is added in two halves, since it is needed only at
-  // the commit.
+  // Block start: its time, and the start values that the lanes also get. T_ref + gap is added in two halves,
+  // since it is needed only at the commit.
   assign time_high = {t_ref[TIME_BITS-1:16], 1'b1} + {12'b0, time_gap_high, time_low[16]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_gap <= '0;
       time_pending <= 1'b0;
       time_high_pending <= 1'b0;
       time_low <= '0;
@@ -283,14 +301,11 @@ module cpi_sequencer
       block_phase <= '0;
       block_freq <= '0;
     end else begin
-      if (gap_valid) begin
-        time_gap <= block_gap;
-      end
-      time_pending <= gap_valid;
+      time_pending <= gap_ready;
       time_high_pending <= time_pending;
       if (time_pending) begin
-        time_low <= {1'b0, t_ref[15:0]} + {1'b0, time_gap[15:0]};
-        time_gap_high <= time_gap[GAP_BITS-1:16];
+        time_low <= {1'b0, t_ref[15:0]} + {1'b0, block_gap[15:0]};
+        time_gap_high <= block_gap[GAP_BITS-1:16];
       end
       if (time_high_pending) begin
         block_time <= first ? '0 : {time_high[16:1], time_low[15:0]};
@@ -339,8 +354,6 @@ module cpi_sequencer
   end
 
   // history, acquired flag and start-model loads
-  assign first_next = apply_load | (first & ~block_commit);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;

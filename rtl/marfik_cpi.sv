@@ -70,8 +70,8 @@ module marfik_cpi
   logic [GROUP_BITS-1:0]       sym_group;
   logic [9:0]                  sym_i;
   logic [9:0]                  sym_q;
-  logic [GAP_BITS-1:0]         block_gap;
-  logic                        gap_valid;
+  logic [15:0]                 start_gap;
+  logic                        start_drop;
   logic                        block_open;
   logic                        ctrl_enable;
   logic                        clear_short;
@@ -99,8 +99,8 @@ module marfik_cpi
     .sym_group(sym_group),
     .sym_i(sym_i),
     .sym_q(sym_q),
-    .block_gap(block_gap),
-    .gap_valid(gap_valid),
+    .start_gap(start_gap),
+    .start_drop(start_drop),
     .block_open(block_open),
     .clear_short(clear_short),
     .clear_orphan(clear_orphan),
@@ -282,8 +282,8 @@ module marfik_cpi
     .block_start(sym_start),
     .block_commit(sym_commit),
     .block_open(block_open),
-    .block_gap(block_gap),
-    .gap_valid(gap_valid),
+    .start_gap(start_gap),
+    .start_drop(start_drop),
     .ctrl_window(ctrl_window),
     .period(period),
     .init_phase(init_phase),
