@@ -3,9 +3,10 @@ SHELL := /bin/bash
 CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases check-cases bench function early signoff views clean
+.PHONY: all test cases check-cases bench function early signoff clean
 
-all: views
+# the flow ends at detailed placement for now
+all: flow-place
 
 # test command of the README and CI
 test: check-cases function flow-ci early
@@ -30,7 +31,8 @@ function:
 early: flow-ci
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-signoff: final
+# the full sign-off; until the flow reaches a routed database most checks cannot run (signoff/pending)
+signoff: flow-place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 clean:
