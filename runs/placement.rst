@@ -67,20 +67,47 @@ of hold slack. Hold in functional mode reads -0.74 ns before repair (slow corner
 data inputs (``A_DIN``), as review finding R7 foresaw. The clock plan, with the SRAM clock pins about 0.7 ns
 early, is meant to fix them and is not built yet.
 
-============================  ======  ======  ========
-figure                        P1      P2      P3
-============================  ======  ======  ========
-WNS, flow (ns)                -3.84           -0.30
-WNS, ours (ns)                -4.69   -1.97   -0.083
-synthesized cells (no bufs)   85,000  69,000  78,000
-flops                         8,002   6,186   7,525
-placed cells                                  86,329
-utilization after placement   64%     63%     60%
-============================  ======  ======  ========
+============================  ======  ======  ========  ========  ========
+figure                        P1      P2      P3        P4        P5
+============================  ======  ======  ========  ========  ========
+WNS, flow (ns)                -3.84           -0.30     -0.53     -0.42
+WNS, ours (ns)                -4.69   -1.97   -0.083    -0.311    no miss
+synthesized cells (no bufs)   85,000  69,000  78,000    77,800    73,300
+flops                         8,002   6,186   7,525     7,894     8,181
+utilization after placement   64%     63%     60%       60%       59%
+============================  ======  ======  ========  ========  ========
 
 The picture ``placed.png`` is P3: SRAMs dark, flops coloured by unit, the rest grey (flat synthesis keeps
 names on registers only). The four banks are in two rows at the west, the weight SRAM and the phase SRAM
 at the east end of the middle band.
+
+P4: the committed RTL of P3
+----------------------------
+
+P3's RTL was a snapshot between two commits, so the committed tree (``a18a239``) was placed again from a
+clean checkout, as CI does it. Global placement met setup (``worst slack max 0.11``). At detailed placement
+the flow read ``wns max -0.53`` and ``tns max -13.10``, and with our RC every unit met but the result queue::
+
+    u_result_out   -0.311   23  u_result_out.entry[136]$_DFFE_PN0P_/D <- result_ready
+
+``result_ready`` has 3.6 ns of its period outside the block and drove about 430 queue loads, since every
+entry shifted on a take. Commit ``aaec618`` makes the queue an output register and a three-entry ring, so the
+port drives about 110 loads, and also finishes the evaluator and estimator pipelining (five evaluator
+stages, carry-save products).
+
+P5, commit ``aaec618``, was placed from a clean checkout in the same way. Global placement read
+``worst slack max 0.23``, and with our RC no endpoint fails after the placement repair (the resized
+database; the detailed-placement database was not yet written when this record was made). The flow's own
+detailed-placement report, with the platform's wire RC, reads::
+
+    detailed place report_wns   wns max -0.42
+    detailed place report_tns   tns max -1.48
+
+Its worst path runs from the ``pilot_valid`` port (2.9 ns of the period outside) through the commit decision
+into the APB access counter in ``cpi_regs``, a path no RTL change has touched yet. So the placement bar of
+-0.36 ns is met with our wire table and missed by 0.06 ns with the platform's. The flow's report also shows
+slew misses before repair. Hold reads -0.62 ns before repair. The synthesized design has 73,279 cells
+without buffers and 8,181 flops, and the floorplan starts at 53% utilization (59% after global placement).
 
 Not checked here: the lane regions of the plan are not applied, because flat synthesis drops the lane names
 from the combinational cells, and the lanes spread into the middle band (lane 0 in the picture). Global

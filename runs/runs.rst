@@ -56,4 +56,23 @@ overflow and DRC columns are empty.
      -
      - 2359 x 1179 um, 54% to 60%
 
-Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P3).
+   * - P4
+     - ``a18a239``
+     - detailed placement
+     - -0.53 flow, -0.311 ours
+     - -13.1 flow
+     - -0.63
+     -
+     -
+     - 2359 x 1179 um, 54% to 60%
+   * - P5
+     - ``aaec618``
+     - detailed placement
+     - -0.42 flow, none failing ours
+     - -1.48 flow
+     - -0.62
+     -
+     -
+     - 2359 x 1179 um, 53% to 59%
+
+Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5).

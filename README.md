@@ -8,30 +8,33 @@ SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, o
 
 ![placed layout](runs/placed.png)
 
-**Status: not signed off.** The trial netlist is placed and meets the placement bar. The clock tree,
-routing, GDS, hand-off views and the full sign-off run have not been made yet, so no figure below is a
-sign-off figure. The figures come from commit `a18a239` (bench runs, and placement run P3 in `runs/`).
-RTL freeze has not been declared.
+**Status: not signed off.** The trial netlist is placed. Its setup slack meets the placement bar (-0.36 ns)
+with the project's wire table and misses it by 0.06 ns in the flow's own report. The clock tree, routing,
+GDS, hand-off views and the full sign-off run have not been made yet, so no figure below is a sign-off
+figure. The figures come from commit `aaec618` (bench runs, and placement run P5 in `runs/`). RTL freeze has
+not been declared. Every open item is a row in `signoff/pending`: all checks that read the final layout, the
+early SRAM clock of review finding R7, the lane placement regions, and the project's own scan-shift,
+four-state, layer-RC and stage-slack checks, which are not written yet.
 
 ## Targets and measured results
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 140 MHz (7.142 ns), setup uncertainty 0.21 ns | worst setup slack -0.083 ns at detailed placement (our RC), -0.30 ns in the flow's report | run P3 |
-| hold, slow and fast corners | 50 ps uncertainty, no miss | -0.74 ns at the SRAM data inputs before hold repair; the early SRAM clock is not built | run P3 |
-| APB clock | 50 MHz, 9 ns of the period outside | constrained; no APB path fails at placement | run P3, early sign-off |
-| scan shift | 25 MHz, both clocks | +25.9 ns setup, +0.30 ns hold at placement | run P3 |
+| core clock, slow corner with OCV | 140 MHz (7.142 ns), setup uncertainty 0.21 ns | no failing endpoint after placement repair (our RC); -0.42 ns in the flow's detailed-placement report (platform RC), on `pilot_valid` into `cpi_regs` | run P5 |
+| hold, slow and fast corners | 50 ps uncertainty, no miss | -0.62 ns before hold repair, the worst on SRAM data inputs (run P3); the early SRAM clock is not built | run P5 |
+| APB clock | 50 MHz, 9 ns of the period outside | constrained; no APB path fails at placement | run P5, early sign-off |
+| scan shift | 25 MHz, both clocks | +25.99 ns setup, +0.28 ns hold at global placement | run P5 |
 | port budgets | 2.9 ns pilot (west), 3.6 ns result (east), 9 ns APB | in the SDC with `at_mean_arrival`; early sign-off passes | early sign-off |
 | live update | at most 24 core cycles | 24 cycles | bench `test=workload` |
 | pass time | 2016 / LANES cycles | 504 cycles at 4 lanes | bench `test=workload` |
-| outline | 2:1, long side east-west | 2358.72 x 1179.36 um | run P3 |
-| starting utilization | 53% | 54% at the floorplan, 60% after placement | run P3 |
-| pin sides | pilot west, results east, APB and scan north | floorplan check passes | run P3 |
+| outline | 2:1, long side east-west | 2358.72 x 1179.36 um | run P5 |
+| starting utilization | 53% | 53% at the floorplan, 59% after global placement | run P5 |
+| pin sides | pilot west, results east, APB and scan north | floorplan check passes | run P5 |
 | routing layers | signals Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | set in the flow; not routed yet | |
 | static IR drop | within 3% per rail | not run | |
 | layer RC against OpenRCX | within 5% per layer on this block | not run on this block (a placeholder trial only) | |
 | stage slack against sign-off | within each stage's margin | not run | |
-| size | about 31,000 instances (estimate) | 78,095 synthesized cells without buffers, 7,525 flops, 4 lanes | run P3, `runs/trial_synthesis.rst` |
+| size | about 31,000 instances (estimate) | 73,279 synthesized cells without buffers, 8,181 flops, 4 lanes | run P5, `runs/trial_synthesis.rst` |
 
 ## Using the repository
 
