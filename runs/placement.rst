@@ -77,7 +77,7 @@ flops                         8,002   6,186   7,525     7,894     8,181
 utilization after placement   64%     63%     60%       60%       59%
 ============================  ======  ======  ========  ========  ========
 
-The picture ``placed.png`` is P3: SRAMs dark, flops coloured by unit, the rest grey (flat synthesis keeps
+The picture ``placed.png`` is P5 at detailed placement: SRAMs dark, flops coloured by unit, the rest grey (flat synthesis keeps
 names on registers only). The four banks are in two rows at the west, the weight SRAM and the phase SRAM
 at the east end of the middle band.
 
