@@ -47,7 +47,7 @@ M32 = (1 << 32) - 1
 M40 = (1 << 40) - 1
 
 
-# fixed-width helpers
+# fixed-width arithmetic
 def wrap(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
