@@ -57,15 +57,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MARFIK_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(MARFIK_FLOW)/pins.tcl
 
-# clock tree: Liberty's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(MARFIK_FLOW)/cts_post.tcl
-export MARFIK_CTS_SETUP_MARGIN = 0.6
-export HOLD_SLACK_MARGIN = 0.03
-
 # routing: signals on Metal2 to Metal5, Metal1 inside the cells
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree, routing and finishing
+include $(MARFIK_FLOW)/config_route.mk

@@ -1,8 +1,144 @@
-# Port budgets count from the mean clock arrival, which exists only now: read the
-# constraints again with the tree built, then repair timing.
+# After the tree: the SRAM clock pins go onto the tree net whose arrival lies
+# closest to the register mean less the SRAM lead. Then the constraints are
+# read again, so that the port budgets count from the mean arrival of the built
+# tree, and timing is repaired.
+
 set ::clock_tree_built 1
 source $::env(MARFIK_SDC)
 estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set lead [expr {$::env(MARFIK_SRAM_CLOCK_LEAD)}]
+set search_um [expr {$::env(MARFIK_SRAM_CLOCK_SEARCH)}]
+set max_fanout 8
+set dbu [$block getDbUnitsPerMicron]
+
+# late arrival of the rising core_clk at a pin, at the slow corner, in ns
+proc late_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ core_clk \^ \(clock prop} [$path tag]]} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$arrival eq "" || $time > $arrival} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# port that drives a net through clock buffers and inverters only, or "" behind a gate
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set mean [mean_clock_arrival core_clk slow]
+set target [expr {$mean - $lead}]
+puts [format "SRAM clock: register mean %.3f ns, target %.3f ns" $mean $target]
+
+# candidate nets: the ungated tree below the port, with room for one more load
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || $loads >= $max_fanout} {
+    continue
+  }
+  if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[ungated_root $net] ne "core_clk"} {
+    continue
+  }
+  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set arrival [late_arrival $name]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok x y
+  lappend candidates [list $net $name $arrival $x $y]
+}
+
+foreach entry $::marfik_sram_clocks {
+  lassign $entry inst_name net_name
+  if {$net_name ne "core_clk"} {
+    error "SRAM clock: $inst_name was on $net_name, not on the core_clk port"
+  }
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] ok pin_x pin_y
+  set best {}
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net name arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $search_um} {
+      continue
+    }
+    # 0.1 ns for a millimetre of wire, as a tie-break between equal arrivals
+    set cost [expr {abs($arrival + 1e-4 * $distance - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "SRAM clock: no tree net within $search_um um of $inst_name"
+  }
+  lassign $best net name arrival
+  $clock_pin connect $net
+  puts [format "SRAM clock: %s on %s (driver %s at %.3f ns)" $inst_name [$net getName] $name $arrival]
+}
+
+# the macros' clock arrivals against the register mean, for the record
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/4_sram_clock.rpt w]
+puts $report [format "register mean arrival core_clk slow %.3f ns" $mean]
+foreach entry $::marfik_sram_clocks {
+  set inst_name [lindex $entry 0]
+  set arrival [late_arrival "$inst_name/A_CLK"]
+  puts $report [format "%s A_CLK %.3f ns, %.3f ns ahead" $inst_name $arrival [expr {$mean - $arrival}]]
+}
+close $report
+
 repair_timing_helper -setup_margin $::env(MARFIK_CTS_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose

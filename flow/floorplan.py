@@ -139,32 +139,33 @@ def plan(block, core_override):
     band_bottom = y0 + bank_height + LANE_DEPTH_UM
     band_top = y1 - bank_height - LANE_DEPTH_UM
 
-    # estimator at the east end of the band: weight above (pins south), phase below (pins north)
+    # Estimator in the east column: the weight SRAM on the north edge (pins south)
+    # and the phase SRAM on the south edge (pins north). Both lie on the core edge
+    # so that no logic is shut in behind them, since only Metal5 crosses a macro.
     weight_width, weight_height = size_um(weight, dbu)
     phase_width, phase_height = size_um(phase, dbu)
-    estimator_height = band_top - band_bottom - weight_height - phase_height
-    if estimator_height < 100:
-        sys.exit(f"floorplan: {estimator_height:.0f} um left for the estimator")
     placed.append({"name": weight.getName(), "role": "weight", "x": x1 - weight_width,
-                   "y": band_top - weight_height, "width": weight_width, "height": weight_height,
+                   "y": y1 - weight_height, "width": weight_width, "height": weight_height,
                    "orientation": "R0", "pins": "south"})
     placed.append({"name": phase.getName(), "role": "phase", "x": x1 - phase_width,
-                   "y": band_bottom, "width": phase_width, "height": phase_height,
+                   "y": y0, "width": phase_width, "height": phase_height,
                    "orientation": "MX", "pins": "north"})
+    column_west = x1 - max(weight_width, phase_width) - HALO_UM
+    if column_west - row_end < 2 * HALO_UM + 100:
+        sys.exit(f"floorplan: {column_west - row_end:.0f} um between the bank rows and the estimator SRAMs")
 
     # snap to rows and sites so that the rows beside every macro stay whole
     for macro in placed:
         macro["x"] = round(x0 + snap(macro["x"] - x0, SITE_UM), 6)
         macro["y"] = round(y0 + snap(macro["y"] - y0, ROW_UM), 6)
 
-    # pin edges, in die coordinates
-    estimator_low = band_bottom + phase_height
-    estimator_high = band_top - weight_height
+    # pin edges, in die coordinates; the north pins sit between the bank row and the weight SRAM
     band_middle = (band_bottom + band_top) / 2
     pins = {
         "west": {"pattern": "pilot_*", "low": band_middle - 60, "high": band_middle + 60},
-        "east": {"pattern": "result_*", "low": estimator_low + 20, "high": estimator_high - 20},
-        "north": {"pattern": "apb_* scan_* core_clk core_rst_n", "low": row_end + HALO_UM + 20, "high": x1 - 10},
+        "east": {"pattern": "result_*", "low": band_middle - 150, "high": band_middle + 150},
+        "north": {"pattern": "apb_* scan_* core_clk core_rst_n", "low": row_end + HALO_UM + 20,
+                  "high": column_west - 20},
     }
 
     return {

@@ -1,4 +1,4 @@
-# Implementation flow of marfik_cpi: synthesis, floorplan and placement in ORFS.
+# Implementation flow of marfik_cpi in ORFS, from synthesis to GDS.
 # Each stage runs again when the content of its inputs changes: its stamp holds
 # a hash of its files, its settings and the stage before, and is rewritten only
 # when that hash changes.
@@ -31,6 +31,7 @@ FLOW_PLAN_INPUTS = $(FLOW_DIR)/floorplan.py
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,make_tracks.tcl fastroute.tcl scan_swap.tcl macro_place.tcl pdn.tcl) \
   $(addprefix $(FLOW_ROOT)/tech/,layer_rc.tcl cells_fill.txt)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl config_route.mk)
 FLOW_CHECK_INPUTS = $(addprefix $(FLOW_DIR)/,check_constraints.tcl check_grid.tcl) $(FLOW_ROOT)/scripts/check_floorplan.py
 
 # $(1) stage, $(2) files, $(3) settings, $(4) stage before, $(5) result that must exist
@@ -42,14 +43,18 @@ $(FLOW_STAMPS)/$(1).hash: flow-always $(if $(4),$(FLOW_STAMPS)/$(4).hash)
 	@test -f $(5) || rm -f $(FLOW_STAMPS)/$(1).done
 endef
 
-.PHONY: flow-always flow-synth flow-floorplan flow-global-place flow-place flow-check flow-ci flow-clean
+.PHONY: flow-always flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-global-route flow-route flow-final flow-check flow-ci flow-clean
 
-$(eval $(call flow-stamp,netlist,$(FLOW_NETLIST_INPUTS),$(abspath $(FLOW_RTL)),,$(FLOW_RESULTS)/1_2_yosys.v))
+$(eval $(call flow-stamp,netlist,$(FLOW_NETLIST_INPUTS),$(notdir $(FLOW_RTL)),,$(FLOW_RESULTS)/1_2_yosys.v))
 $(eval $(call flow-stamp,synth,$(FLOW_SYNTH_INPUTS),,netlist,$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call flow-stamp,plan,$(FLOW_PLAN_INPUTS),$(FLOW_CORE_HEIGHT),synth,$(FLOW_PLAN)/floorplan.mk))
 $(eval $(call flow-stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),,plan,$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call flow-stamp,global_place,$(FLOW_PLACE_INPUTS),,floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb))
 $(eval $(call flow-stamp,place,,,global_place,$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call flow-stamp,cts,$(FLOW_CTS_INPUTS),,place,$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call flow-stamp,global_route,,,cts,$(FLOW_RESULTS)/5_1_grt.odb))
+$(eval $(call flow-stamp,route,,,global_route,$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call flow-stamp,final,,,route,$(FLOW_RESULTS)/6_final.gds))
 $(eval $(call flow-stamp,check,$(FLOW_CHECK_INPUTS),,global_place,$(FLOW_REPORTS)/check_floorplan.log))
 
 # synthesis, then the netlist and constraints in a database
@@ -82,6 +87,26 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/global_place
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# clock tree, with the SRAM clock pins moved ahead of their registers
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	$(FLOW_ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.hash $(FLOW_STAMPS)/cts.done
+	$(FLOW_ORFS) do-5_1_grt
+	touch $@
+
+# detailed routing with antenna repair, then filler cells
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route.done
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# metal fill, extraction and the final database, then the GDS
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
+	touch $@
+
 # Checks on the globally placed design: the constraints of every mode, the grid
 # of the floorplan, and the floorplan and scan targets.
 $(FLOW_STAMPS)/check.done: $(FLOW_STAMPS)/check.hash $(FLOW_STAMPS)/global_place.done
@@ -109,6 +134,10 @@ flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
 flow-global-place: $(FLOW_STAMPS)/global_place.done
 flow-place: $(FLOW_STAMPS)/place.done
+flow-cts: $(FLOW_STAMPS)/cts.done
+flow-global-route: $(FLOW_STAMPS)/global_route.done
+flow-route: $(FLOW_STAMPS)/route.done
+flow-final: $(FLOW_STAMPS)/final.done
 flow-check: $(FLOW_STAMPS)/check.done
 flow-ci: flow-check
 

@@ -230,6 +230,9 @@ def case_malformed(seed=37):
             frame_block(length=30)
         if committed == 44:
             stream.write(cm.ADDR_CTRL, 1 | (1 << 1))
+            # Slot 50 is not valid until block 50 commits, so the passes until then dechirp it at a time far
+            # ahead of the model, which the estimator must ignore.
+            stream.write(cm.PHASE_BASE + 8 * 50, 0x4000_0000)
         if committed == 60:
             t = stream.time + GAP_FRAME
             phase, freq, rate = model_registers(carrier, t, phase_offset=-0.1, freq_offset=-2.5e-5, rate=3.0e-11)

@@ -1944,6 +1944,41 @@ module marfik_cpi_tb;
     expect_read(REG_BLOCKS, 0, "BLOCKS after the 10 ns core reset");
     $display("short_core_reset: %0d reads just after a core reset ended with apb_pslverr and were repeated",
              refused_after_reset);
+
+    test_mode_reset();
+  endtask
+
+  // In test mode the reset port reaches the core without its synchronizer, so
+  // pilot_ready must rise at the first edge after core_rst_n rises, two edges
+  // before it does in functional operation. scan_mode changes only in reset.
+  task automatic test_mode_reset();
+    @(negedge core_clk);
+    core_reset_assert();
+    scan_mode = 1'b1;
+    wait_core_cycles(4);
+    expect_error(1'b0, REG_ID, '0, "read during a core reset in test mode");
+
+    core_reset_release();
+    for (int k = 1; k <= 3; k++) begin
+      @(core_sample);
+      if (pilot_ready != (k >= 2)) begin
+        fail($sformatf("test mode: pilot_ready is %0d before edge %0d after core_rst_n rose; it must rise at the first edge",
+                       pilot_ready, k));
+      end
+    end
+
+    @(negedge core_clk);
+    core_reset_assert();
+    wait_core_cycles(2);
+    scan_mode = 1'b0;
+    wait_core_cycles(2);
+    core_reset_release();
+    for (int k = 1; k <= 4; k++) begin
+      @(core_sample);
+      if (pilot_ready != (k == 4)) fail($sformatf("pilot_ready is %0d before edge %0d after leaving test mode", pilot_ready, k));
+    end
+    read_after_reset(REG_ID, ID_VALUE, "ID after leaving test mode");
+    expect_read(REG_BLOCKS, 0, "BLOCKS after leaving test mode");
   endtask
 
   // ------------------------------------------------------------------
