@@ -10,6 +10,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set lead [expr {$::env(MARFIK_SRAM_CLOCK_LEAD)}]
 set search_um [expr {$::env(MARFIK_SRAM_CLOCK_SEARCH)}]
+set tolerance 0.1
 set max_fanout 8
 set dbu [$block getDbUnitsPerMicron]
 
@@ -97,6 +98,8 @@ foreach net [$block getNets] {
   lappend candidates [list $net $name $arrival $x $y]
 }
 
+# one SRAM a net, so that no clock wire runs from macro to macro
+set taken {}
 foreach entry $::marfik_sram_clocks {
   lassign $entry inst_name net_name
   if {$net_name ne "core_clk"} {
@@ -105,27 +108,44 @@ foreach entry $::marfik_sram_clocks {
   set inst [$block findInst $inst_name]
   set clock_pin [$inst findITerm A_CLK]
   lassign [$clock_pin getAvgXY] ok pin_x pin_y
-  set best {}
-  set best_cost 1e9
+  set ranked {}
   foreach candidate $candidates {
     lassign $candidate net name arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $search_um} {
       continue
     }
-    # 0.1 ns for a millimetre of wire, as a tie-break between equal arrivals
-    set cost [expr {abs($arrival + 1e-4 * $distance - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
-    }
+    # 0.1 ns for a millimetre of wire, to rank the nets before they are measured
+    lappend ranked [list [expr {abs($arrival + 1e-4 * $distance - $target)}] $net $name]
   }
-  if {$best eq ""} {
+  if {![llength $ranked]} {
     error "SRAM clock: no tree net within $search_um um of $inst_name"
   }
-  lassign $best net name arrival
+
+  # The added wire and load move the arrival, so the best few nets are tried
+  # and measured, and the closest is kept.
+  set best {}
+  set tries 0
+  foreach try [lsort -real -index 0 $ranked] {
+    lassign $try cost net name
+    if {[llength [$net getITerms]] > $max_fanout || $net in $taken || [incr tries] > 4} {
+      continue
+    }
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([late_arrival "$inst_name/A_CLK"] - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $name]
+    }
+    $clock_pin disconnect
+    if {$error < $tolerance} {
+      break
+    }
+  }
+  lassign $best error net name
   $clock_pin connect $net
-  puts [format "SRAM clock: %s on %s (driver %s at %.3f ns)" $inst_name [$net getName] $name $arrival]
+  lappend taken $net
+  puts [format "SRAM clock: %s on %s (driver %s), %.3f ns from the target" $inst_name [$net getName] $name $error]
 }
 
 # the macros' clock arrivals against the register mean, for the record
