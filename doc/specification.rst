@@ -302,3 +302,55 @@ those registers. The address, data and mask registers have no reset. The enable 
 asynchronously by the core reset, so the macro is disabled before its next sampling edge and never takes an
 access whose address was captured while the reset was arriving. Only the word being written in the cycle of a
 reset is undefined.
+
+Floorplan
+---------
+
+The die is 2358.72 um by 1179.36 um, twice as wide as tall, and the core starts at 53% utilization
+(``flow/floorplan.py`` sizes it from the synthesized cell area). The pilot port is on the west edge, the
+result port on the east edge, and APB, scan, clock and reset pins on the north edge between the north bank
+row and the weight SRAM.
+
+The four pilot-store banks lie flat in two rows along the south and north core edges at the west, lanes 0 and
+1 in the south row with their pins facing north, lanes 2 and 3 in the north row facing south. Each lane's
+logic sits along its bank's pin edge, and the lane tree, CORDIC and sequencer fill the middle band between the
+rows. The estimator takes the east column. Its weight SRAM lies on the north core edge with its pins facing
+south, and its phase SRAM on the south core edge with its pins facing north, so the estimator's logic sits
+between the two pin edges and next to the result port.
+
+The weight and phase SRAMs first stood at the edges of the middle band. Since only Metal5, which runs
+east-west, can cross an SRAM, the logic north and south of them could reach the rest of the block only by
+going round their west end, and global routing overflowed there by 3,882 (run G0 in ``runs/``). On the core
+edges nothing is shut in behind them.
+
+Every SRAM has a 10 um keep-out, 8 um on its pin edge. Signals are routed on Metal2 to Metal5, with Metal1
+left inside the cells.
+
+Power grid
+----------
+
+The cells' Metal1 rails are strapped by vertical TopMetal1 and horizontal TopMetal2 stripes, 2.2 um wide at
+a pitch of 75.6 um. The TopMetal2 stripes are the block's supply pins. Over the SRAMs, horizontal Metal5
+stripes at a 15 um pitch cross the macros' upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+join TopMetal1 above.
+
+The chip's TopMetal2 grid continues the block's stripes at its west and east edges, so sign-off feeds each
+TopMetal2 stripe at both of its ends (the ``[power]`` sources in ``signoff/marfik_cpi.toml``, written by
+``scripts/feed_points.py``). This is the least favourable join the chip grid can give, because every stripe
+then carries its current half the die width. A rough check: at 50 mW the block draws about 46 mA at 1.08 V,
+about 3 mA on each of the 15 VDD stripes. A stripe fed from both ends and loaded evenly drops ``I R / 8`` at
+its middle, and 2,340 um of TopMetal2 at 2.2 um width is about 12 ohm, so the drop is about 4.5 mV, or 0.4%.
+The specification's limit of 3% is the block's share of the chip budget.
+
+Clock tree
+----------
+
+Both clocks get a buffered tree within the library's fanout limit of 8 (clusters of at most 8 sinks, and
+buffers every 100 um on the trunk). The core-clock tree has the clock gates of the lanes, CORDIC and
+estimator as sinks, and a subtree below each gate.
+
+The SRAM clock pins are taken off the clock net before the tree is built and connected afterwards to a tree
+net whose arrival lies about 0.7 ns before the mean arrival at the registers (``flow/cts_pre.tcl`` and
+``flow/cts_post.tcl``), as the SRAM timing above requires. The hook-up measures the best four nets within
+1.2 mm of each macro, keeps the one closest to the target, and puts one SRAM on a net. The port constraints
+are read again after the tree, so that the port budgets count from the mean register arrival.

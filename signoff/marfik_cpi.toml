@@ -38,6 +38,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
 
+# APB addresses are word addresses; the byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register and memory word is 32 bits wide and accessed whole, so the two byte-offset bits select nothing"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_regs.acknowledge", "u_regs.core_reset_status"]
+reason = "four-phase request and acknowledge of the APB bridge, and the core-reset status into the APB domain, each through a two-stage cpi_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.u_first", "u_core_reset_sync.u_sync.u_second"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.u_sync.u_first", "u_apb_reset_sync.u_sync.u_second"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-stage APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_addr"]
+reason = "held still while the request is high; the core copies them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_error", "u_regs.read_data"]
+reason = "held still while the acknowledge is high; the bridge takes them when its synchronized acknowledge rises"
+
 [[coverage.exclude]]
 module = "cpi_ls"
 text = ["unwrap_distance[RESIDUAL_BITS] != unwrap_distance[RESIDUAL_BITS-1]"]

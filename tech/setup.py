@@ -390,43 +390,115 @@ def write_rc(layers, vias):
 
 # Correlation against extraction
 
+CAPACITANCE_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
+RESISTANCE_UNITS = {"OHM": 1.0, "KOHM": 1e3}
+SPEF_HEADER = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW",
+               "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*L_UNIT"}
+SPEF_LISTS = {"*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS"}
+
+# within 5% on every layer that carries more than 2% of the wire or the vias
+LIMIT_PCT = 5.0
+JUDGED_SHARE = 0.02
+MIN_NETS = 100
+
+
+class CannotCorrelate(Exception):
+    pass
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
 def read_spef(path):
-    """{net: (total wire capacitance in pF, sum of resistances in ohm)}"""
+    """{net: [total capacitance in fF, sum of its resistors in ohm]}"""
     names = {}
     nets = {}
+    scale = {}
     section = None
-    current = None
-    cap_scale = 1.0
-    res_scale = 1.0
+    net = None
+    listed = 0.0
     with open(path) as stream:
-        for line in stream:
+        for number, line in enumerate(stream, 1):
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("//"):
                 continue
             head = words[0]
-            if head == "*C_UNIT":
-                cap_scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
-            elif head == "*R_UNIT":
-                res_scale = float(words[1]) * {"OHM": 1.0, "KOHM": 1e3}[words[2].upper()]
-            elif head == "*NAME_MAP":
-                section = "names"
-            elif head == "*D_NET":
-                section = None
-                key = words[1]
-                current = names.get(key.lstrip("*"), key) if key.startswith("*") else key
-                nets[current] = [float(words[2]) * cap_scale, 0.0]
-            elif head == "*RES":
-                section = "res"
-            elif head in ("*CAP", "*CONN"):
-                section = head
-            elif head == "*END":
-                section = None
-                current = None
-            elif section == "names" and head.startswith("*") and len(words) == 2:
-                names[head[1:]] = words[1]
-            elif section == "res" and current is not None and len(words) == 4:
-                nets[current][1] += float(words[3]) * res_scale
+            try:
+                if head == "*C_UNIT":
+                    scale["C"] = float(words[1]) * CAPACITANCE_UNITS[words[2].upper()]
+                elif head == "*R_UNIT":
+                    scale["R"] = float(words[1]) * RESISTANCE_UNITS[words[2].upper()]
+                elif head in SPEF_HEADER and section is None:
+                    pass
+                elif head in SPEF_LISTS and net is None:
+                    section = head
+                elif head == "*D_NET" and net is None and len(words) == 3:
+                    key = words[1]
+                    net = plain_name(names[key[1:]] if key.startswith("*") else key)
+                    nets[net] = [float(words[2]) * scale["C"], 0.0]
+                    listed = 0.0
+                    section = head
+                elif head in ("*CONN", "*CAP", "*RES") and net is not None:
+                    section = head
+                elif head == "*END" and net is not None:
+                    # a cut or edited file shows as a total that its own list does not make up
+                    if abs(listed * scale["C"] - nets[net][0]) > 1e-3 * nets[net][0] + 1e-6:
+                        raise CannotCorrelate(f"{path}:{number}: {net} lists {listed * scale['C']:.4g} fF "
+                                              f"against its total of {nets[net][0]:.4g} fF")
+                    net = None
+                    section = "*END"
+                elif section == "*NAME_MAP" and len(words) == 2 and head.startswith("*"):
+                    names[head[1:]] = words[1]
+                elif section == "*PORTS" and len(words) >= 2 and words[1] in ("I", "O", "B"):
+                    pass
+                elif section in ("*POWER_NETS", "*GROUND_NETS"):
+                    pass
+                elif section == "*CONN" and head in ("*I", "*P") and len(words) >= 3:
+                    pass
+                elif section == "*CAP" and len(words) in (3, 4):
+                    int(head)
+                    listed += float(words[-1])
+                elif section == "*RES" and len(words) == 4:
+                    int(head)
+                    nets[net][1] += float(words[3]) * scale["R"]
+                else:
+                    raise ValueError
+            except (ValueError, KeyError, IndexError):
+                raise CannotCorrelate(f"{path}:{number}: cannot read '{line.strip()[:80]}'") from None
+    if net is not None:
+        raise CannotCorrelate(f"{path}: net {net} has no *END")
+    if not nets:
+        raise CannotCorrelate(f"{path}: no *D_NET")
     return nets
+
+
+def read_table(path, scale):
+    """{layer: (resistance, capacitance)} in ohm/um and fF/um, a cut's resistance in ohm"""
+    with open(path) as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    table = {}
+    try:
+        for row in rows:
+            if row["kind"] == "routing":
+                table[row["layer"]] = (float(row["resistance_ohm_per_um"]) * scale,
+                                       float(row["capacitance_ff_per_um"]) * scale)
+            elif row["kind"] == "cut":
+                table[row["layer"]] = (float(row["resistance_ohm_per_cut"]) * scale, 0.0)
+    except (KeyError, TypeError, ValueError):
+        raise CannotCorrelate(f"{path}: not a layer RC table") from None
+    missing = [name for name in SIGNAL_LAYERS + SIGNAL_VIAS if name not in table]
+    if missing:
+        raise CannotCorrelate(f"{path}: no row for {' '.join(missing)}")
+    return table
+
+
+def error_pct(table, fitted):
+    return 100 * (table / fitted - 1) if fitted > 0 else math.nan
+
+
+def percent(value):
+    return "     -" if math.isnan(value) else f"{value:+5.1f}%"
 
 
 def correlate(args):
@@ -434,60 +506,109 @@ def correlate(args):
     import numpy
     import odb
 
+    table = read_table(args.table, args.scale_table)
+    extracted = read_spef(args.spef)
+
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
+    if database.getChip() is None:
+        raise CannotCorrelate(f"{args.odb}: no design")
     block = database.getChip().getBlock()
     columns = SIGNAL_LAYERS + SIGNAL_VIAS
+    wires = len(SIGNAL_LAYERS)
     dbu = block.getDbUnitsPerMicron()
 
     lengths = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        lengths[net.getName()] = wire_row(net.getWire(), columns, dbu)
+        lengths[plain_name(net.getName())] = wire_row(net.getWire(), columns, dbu)
 
-    spef = read_spef(args.spef)
-    names = [name for name in lengths if name in spef and sum(lengths[name][c] for c in SIGNAL_LAYERS) > 0]
-    if len(names) < 100:
-        sys.exit(f"correlate: only {len(names)} nets in both the database and the SPEF")
+    absent = [name for name in lengths if name not in extracted]
+    if absent:
+        raise CannotCorrelate(f"{len(absent)} routed nets of {args.odb} are not in {args.spef} "
+                              f"(the first is {absent[0]}), so the two are not of one layout")
+    names = [name for name in lengths if sum(lengths[name][c] for c in SIGNAL_LAYERS) > 0]
+    if len(names) < MIN_NETS:
+        raise CannotCorrelate(f"only {len(names)} nets of {args.odb} are routed on {SIGNAL_LAYERS[0]} "
+                              f"to {SIGNAL_LAYERS[-1]}")
     matrix = numpy.array([[lengths[name][c] for c in columns] for name in names])
-    capacitance = numpy.array([spef[name][0] for name in names])
-    resistance = numpy.array([spef[name][1] for name in names])
-
-    layers, vias = derive_rc(kit_paths())
-    table_c = numpy.array([layer["capacitance_pf_per_um"] for layer in layers] + [0.0] * len(vias))
-    table_r = numpy.array([layer["resistance_kohm_per_um"] * 1000 for layer in layers]
-                          + [via["resistance_kohm"] * 1000 for via in vias])
+    capacitance = numpy.array([extracted[name][0] for name in names])
+    resistance = numpy.array([extracted[name][1] for name in names])
 
     # Via capacitance is left to the wire terms: fitted on their own, the few
     # upper vias take unphysical values.
-    fitted_c, *_ = numpy.linalg.lstsq(matrix[:, :len(SIGNAL_LAYERS)], capacitance, rcond=None)
+    fitted_c, *_ = numpy.linalg.lstsq(matrix[:, :wires], capacitance, rcond=None)
     fitted_r, *_ = numpy.linalg.lstsq(matrix, resistance, rcond=None)
 
+    length_share = matrix[:, :wires].sum(axis=0) / matrix[:, :wires].sum()
+    via_share = matrix[:, wires:].sum(axis=0) / max(matrix[:, wires:].sum(), 1)
     paths = kit_paths()
     tables = parse_rules(paths["rules"])
     rows = []
-    for i, name in enumerate(SIGNAL_LAYERS):
-        share = matrix[:, i].sum() / matrix[:, :len(SIGNAL_LAYERS)].sum()
-        rows.append((name, share, table_c[i] * 1000, fitted_c[i] * 1000,
-                     100 * (table_c[i] / fitted_c[i] - 1) if fitted_c[i] else math.nan,
-                     table_r[i], fitted_r[i], 100 * (table_r[i] / fitted_r[i] - 1) if fitted_r[i] else math.nan,
-                     fitting_occupancy(tables, paths, i + 1, fitted_c[i])))
-    total_c = 100 * (matrix[:, :len(SIGNAL_LAYERS)] @ table_c[:len(SIGNAL_LAYERS)] / capacitance - 1)
+    misses = []
+    for i, name in enumerate(columns):
+        routing = i < wires
+        share = length_share[i] if routing else via_share[i - wires]
+        table_r, table_c = table[name]
+        row = {"layer": name, "kind": "routing" if routing else "cut", "nets": len(names),
+               "share": share, "table_resistance": table_r, "extracted_resistance": fitted_r[i],
+               "resistance_error_pct": error_pct(table_r, fitted_r[i])}
+        if routing:
+            row.update(table_capacitance=table_c, extracted_capacitance=fitted_c[i],
+                       capacitance_error_pct=error_pct(table_c, fitted_c[i]),
+                       fitting_occupancy=fitting_occupancy(tables, paths, i + 1, fitted_c[i] / 1000))
+        if share <= JUDGED_SHARE:
+            row["verdict"] = "not judged"
+        else:
+            errors = {"resistance": row["resistance_error_pct"]}
+            if routing:
+                errors["capacitance"] = row["capacitance_error_pct"]
+            missed = [f"{name} {kind} {value:+.1f}%" for kind, value in errors.items()
+                      if not abs(value) <= LIMIT_PCT]
+            row["verdict"] = "FAIL" if missed else "pass"
+            misses.extend(missed)
+        rows.append(row)
 
-    out = sys.stdout if not args.output else open(args.output, "w")
-    print(f"nets {len(names)}, total capacitance error of the table per net: "
-          f"median {numpy.median(total_c):+.1f}%, mean {numpy.mean(total_c):+.1f}%", file=out)
-    print("layer,length_share,table_ff_per_um,extracted_ff_per_um,capacitance_error_pct,"
-          "table_ohm_per_um,extracted_ohm_per_um,resistance_error_pct,fitting_occupancy", file=out)
+    per_net = 100 * (matrix[:, :wires] @ numpy.array([table[name][1] for name in SIGNAL_LAYERS]) / capacitance - 1)
+    print(f"{len(names)} routed nets of {args.odb} in {args.spef}, table {args.table}"
+          + (f" scaled by {args.scale_table:g}" if args.scale_table != 1 else ""))
+    print(f"capacitance of a net from the table against extraction: {numpy.median(per_net):+.1f}% (median), "
+          "with vias and pin shapes left out of the table")
     for row in rows:
-        print("{},{:.3f},{:.5f},{:.5f},{:+.1f},{:.4f},{:.4f},{:+.1f},{}".format(*row), file=out)
-    worst = max(abs(row[4]) for row in rows if row[1] > 0.02)
-    return 0 if worst <= 5.0 else 1
+        if row["kind"] == "routing":
+            print(f"{row['layer']:7s} length {100 * row['share']:5.1f}%  "
+                  f"C {row['table_capacitance']:.4f} table {row['extracted_capacitance']:.4f} extracted fF/um "
+                  f"{percent(row['capacitance_error_pct'])}  "
+                  f"R {row['table_resistance']:.4f} table {row['extracted_resistance']:.4f} extracted ohm/um "
+                  f"{percent(row['resistance_error_pct'])}  {row['verdict']}")
+        else:
+            print(f"{row['layer']:7s} vias   {100 * row['share']:5.1f}%  "
+                  f"R {row['table_resistance']:.2f} table {row['extracted_resistance']:.2f} extracted ohm "
+                  f"{percent(row['resistance_error_pct'])}  {row['verdict']}")
+
+    if args.output:
+        fields = ["layer", "kind", "nets", "share", "table_capacitance", "extracted_capacitance",
+                  "capacitance_error_pct", "table_resistance", "extracted_resistance", "resistance_error_pct",
+                  "fitting_occupancy", "verdict"]
+        with open(args.output, "w", newline="") as stream:
+            stream.write("# capacitance in fF/um; resistance in ohm/um, or ohm per via on a cut layer\n")
+            writer = csv.DictWriter(stream, fieldnames=fields, restval="")
+            writer.writeheader()
+            for row in rows:
+                writer.writerow({key: ("" if math.isnan(value) else f"{value:.5g}")
+                                 if isinstance(value, float) else value for key, value in row.items()})
+
+    if misses:
+        print(f"layer RC: FAIL, beyond {LIMIT_PCT:g}% on {', '.join(misses)}")
+        return 1
+    judged = sum(row["verdict"] == "pass" for row in rows)
+    print(f"layer RC: PASS, {judged} layers within {LIMIT_PCT:g}% of OpenRCX")
+    return 0
 
 
 def fitting_occupancy(tables, paths, metal, capacitance):
-    """Track occupancy at which the table gives the extracted capacitance, if any."""
+    """Track occupancy at which the table gives the extracted capacitance (pF/um), if any."""
     kind, context = layer_context(metal)
     rows = tables[(metal, kind, context)]
     name = SIGNAL_LAYERS[metal - 1]
@@ -528,11 +649,24 @@ def main():
     check = commands.add_parser("correlate", help="compare the table with an extracted routed run")
     check.add_argument("--odb", required=True)
     check.add_argument("--spef", required=True)
-    check.add_argument("--output")
-    args, _ = parser.parse_known_args()
+    check.add_argument("--output", help="CSV of the figures of each layer")
+    check.add_argument("--table", default=TECH_DIR / "layer_rc.csv")
+    check.add_argument("--scale-table", type=float, default=1.0,
+                       help="multiply every value of the table, to see the check fail")
+    args = parser.parse_args()
 
     if args.command == "correlate":
-        sys.exit(correlate(args))
+        try:
+            status = correlate(args)
+        except (CannotCorrelate, OSError, SystemExit) as error:
+            print(f"correlate: {error}", file=sys.stderr)
+            print("layer RC: FAIL, the check could not run")
+            status = 2
+        # openroad -python turns every SystemExit, even sys.exit(0), into a
+        # traceback and status 1, so we leave through os._exit.
+        sys.stdout.flush()
+        sys.stderr.flush()
+        os._exit(status)
 
     paths = kit_paths()
     groups, fill = cell_groups(paths)

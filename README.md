@@ -6,15 +6,16 @@ second-order phase model (phase, frequency and Doppler rate), turns the block su
 vectoring CORDIC, and refines the model by a least-squares fit over the last 56 blocks, which it keeps in
 SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, on IHP SG13G2 at 140 MHz.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-**Status: not signed off.** The trial netlist is placed. Its setup slack meets the placement bar (-0.36 ns)
-with the project's wire table and misses it by 0.06 ns in the flow's own report. The clock tree, routing,
-GDS, hand-off views and the full sign-off run have not been made yet, so no figure below is a sign-off
-figure. The figures come from commit `aaec618` (bench runs, and placement run P5 in `runs/`). RTL freeze has
-not been declared. Every open item is a row in `signoff/pending`: all checks that read the final layout, the
-early SRAM clock of review finding R7, the lane placement regions, and the project's own scan-shift,
-four-state, layer-RC and stage-slack checks, which are not written yet.
+**Status: not signed off.** Run G1 (commit `f697e6b`, `runs/routed.rst`) is routed and streamed, and its full
+`signoff run` passes setup (+0.261 ns) and hold (+0.018 ns) in both modes at every corner, DRC, LVS, IR drop,
+antennas, routing, gate-level simulation, equivalence, mutants and coverage. It fails on electrical limits
+(slew on the `scan_mode` and SRAM enable nets, three SRAM output loads, the `apb_pclk` root fanout), and the
+crossing and unread-input entries added after it have not been run. The layer RC table misses the 5%
+correlation on Metal2, Metal3 and Metal5 capacitance; stage slack correlates. RTL freeze has not been
+declared. Every open item is a row in `signoff/pending`. The table below still gives the placement figures
+of run P5 where G1 has none.
 
 ## Targets and measured results
 
