@@ -3,10 +3,10 @@ SHELL := /bin/bash
 CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases check-cases bench function early signoff clean
+.PHONY: all test cases check-cases bench function early signoff own-checks scan-shift four-state \
+  clock-tree correlate-rc correlate-slack handoff clean
 
-# the flow ends at detailed placement for now
-all: flow-place
+all: flow-final
 
 # test command of the README and CI
 test: check-cases function flow-ci early
@@ -31,9 +31,72 @@ function:
 early: flow-ci
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# the full sign-off; until the flow reaches a routed database most checks cannot run (signoff/pending)
-signoff: flow-place
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# The full sign-off of the routed block, then our own checks. Every step runs
+# even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT = build/signoff/full
+OWN_OUT = build/own
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+OPENROAD = openroad -no_init -no_splash -threads $(SIGNOFF_CORES) -exit
+
+signoff: flow-final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack
+
+# each check also runs once on a spoiled input, where it must fail
+scan-shift: flow-final
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out $(OWN_OUT)/scan_shift
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out $(OWN_OUT)/scan_shift_cut --cut 3
+
+four-state: flow-final
+	python3 scripts/four_state.py --netlist $(FINAL_NETLIST) --out $(OWN_OUT)/four_state
+	python3 scripts/four_state.py --netlist $(FINAL_NETLIST) --out $(OWN_OUT)/four_state_spoil --spoil
+
+clock-tree: flow-final
+	mkdir -p $(OWN_OUT)
+	for corner in slow fast; do \
+	  libs="$(FLOW_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FLOW_FAST_LIBS)"; \
+	  MARFIK_ODB=$(FINAL_ODB) MARFIK_SPEF=$(FINAL_SPEF) MARFIK_LIBS="$$libs" \
+	  $(OPENROAD) -log $(OWN_OUT)/clock_tree_$$corner.log scripts/clock_tree_report.tcl > /dev/null \
+	  || { tail -20 $(OWN_OUT)/clock_tree_$$corner.log; exit 1; }; \
+	done
+
+# the layer table against OpenRCX on the routed nets; a table scaled by 1.2 must fail (status 1)
+correlate-rc: flow-final
+	mkdir -p $(OWN_OUT)
+	$(OPENROAD) -python tech/setup.py correlate --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	  --output $(OWN_OUT)/layer_rc.csv
+	$(OPENROAD) -python tech/setup.py correlate --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
+	  --output $(OWN_OUT)/layer_rc_scaled.csv --scale-table 1.2; test $$? -eq 1
+
+# each stage's slack against the extracted sign-off; margins of 1 ps must fail (status 1)
+correlate-slack: flow-final
+	python3 scripts/stage_slack.py --results $(FLOW_RESULTS) --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --out $(OWN_OUT)/stage_slack --threads $(SIGNOFF_CORES)
+	sed -E '/^[a-z_]+,[0-9]/s/^([a-z_]+),[0-9.]+,/\1,0.001,/' tech/stage_margins.csv > $(OWN_OUT)/margins_tight.csv
+	python3 scripts/stage_slack.py --results $(FLOW_RESULTS) --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --out $(OWN_OUT)/stage_slack --output $(OWN_OUT)/stage_slack_tight.csv \
+	  --margins $(OWN_OUT)/margins_tight.csv --reuse; test $$? -eq 1
+
+# Hand-off views: GDS, abstract LEF, netlist, parasitics, constraints, and a
+# timing model a corner, each corner in a session of its own.
+HANDOFF = build/handoff
+handoff: flow-final
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  libs="$(FLOW_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FLOW_FAST_LIBS)"; \
+	  MARFIK_CORNER=$$corner MARFIK_LIBS="$$libs" MARFIK_ODB=$(FINAL_ODB) MARFIK_SPEF=$(FINAL_SPEF) \
+	  MARFIK_OUT=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_NETLIST) $(FINAL_SPEF) $(HANDOFF)/
+	cp constraints/marfik_cpi.func.sdc constraints/marfik_cpi.shift.sdc constraints/marfik_cpi.boundary.sdc \
+	  constraints/marfik_cpi.crossings.sdc $(HANDOFF)/
 
 clean:
 	rm -rf build/*

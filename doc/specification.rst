@@ -347,10 +347,20 @@ Clock tree
 
 Both clocks get a buffered tree within the library's fanout limit of 8 (clusters of at most 8 sinks, and
 buffers every 100 um on the trunk). The core-clock tree has the clock gates of the lanes, CORDIC and
-estimator as sinks, and a subtree below each gate.
+estimator as sinks, and a subtree below each gate. The tree builder can leave the root buffer of a small tree
+driving every cluster (run G1 had 16 loads on the ``apb_pclk`` root), so after the tree any clock net above 8
+loads is split: its loads are halved along their longer spread until each group has at most 8, and each
+group gets a buffer of the same cell at its centre.
 
 The SRAM clock pins are taken off the clock net before the tree is built and connected afterwards to a tree
 net whose arrival lies about 0.7 ns before the mean arrival at the registers (``flow/cts_pre.tcl`` and
 ``flow/cts_post.tcl``), as the SRAM timing above requires. The hook-up measures the best four nets within
 1.2 mm of each macro, keeps the one closest to the target, and puts one SRAM on a net. The port constraints
 are read again after the tree, so that the port budgets count from the mean register arrival.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``aaec618``, the RTL of run G1 and every later run. From here on an RTL change
+needs a reason from a sign-off or flow report, a design-review finding or a failing test, and its commit and
+run record name that reason. Testbench, constraints and flow may still change.

@@ -27,14 +27,16 @@ occupancy is the one parameter per layer. Resistance comes from the same rules
 (0.44 ohm/um on Metal2 to Metal5), and each via is the 20 ohm of the technology
 LEF, which is what OpenRCX uses.
 
-The occupancies (0.13, 0.23, 0.25 and 0.55 on Metal2 to Metal5) were fitted to
-a routed and extracted trial of this floorplan and flow, so the capacitance
-agrees with that trial by construction. Resistance needed no fit and agreed
-within 2% on every layer. Long buses run side by side on Metal5, which is why
-its occupancy is high. The first derivation, with every wire between the
-layers below and above and an assumed occupancy of 0.3 to 0.5, read 40 to 90%
-high on Metal2 to Metal4 against the same trial. The
-requirement is agreement within 5% per layer on this block's own routed nets.
+The first occupancies (0.13, 0.23, 0.25 and 0.55 on Metal2 to Metal5) were
+fitted to a routed trial of an earlier floorplan. On run G1, the block itself
+routed and extracted, they read 27% low on Metal2, 6% low on Metal3 and 51%
+high on Metal5, while resistance agreed within 2% on every layer. The table now
+holds the occupancies fitted to G1 (0.36, 0.28, 0.24 and 0.17). Metal2 carries
+most of the short connections between neighbouring cells, so its wires nearly
+always have a neighbour, while the long Metal5 buses of the trial did not come
+back once the SRAMs moved to the core edges.
+
+The requirement is agreement within 5% per layer on this block's own routed nets.
 ``openroad -python tech/setup.py correlate --odb ROUTED.odb --spef ROUTED.spef``
 measures that by a least-squares fit of each net's extracted capacitance and
 resistance over its wire length per layer, and prints the occupancy that fits

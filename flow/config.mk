@@ -54,6 +54,11 @@ export PDN_TCL = $(MARFIK_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Repair keeps 20% from Liberty's slew and load limits, for the estimate's
+# error against extraction: in run G1 three SRAM data outputs that repair saw
+# within 64 fF reached 83 fF once routed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MARFIK_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(MARFIK_FLOW)/pins.tcl
 

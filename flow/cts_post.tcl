@@ -14,6 +14,93 @@ set tolerance 0.1
 set max_fanout 8
 set dbu [$block getDbUnitsPerMicron]
 
+# Tree nets above Liberty's fanout limit: the tree builder can leave a root
+# buffer driving every cluster of a small tree (run G1: apb_pclk's root at 16).
+# The loads are halved along their longer spread until each half is within the
+# limit, and each group gets a buffer of the driver's cell at its centre.
+proc split_loads {loads max_fanout} {
+  if {[llength $loads] <= $max_fanout} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign $load iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+                 [split_loads [lrange $sorted $half end] $max_fanout]]
+}
+
+proc split_clock_net {block net max_fanout} {
+  set driver "NULL"
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] + [llength [$net getBTerms]] - ($driver eq "NULL" ? 1 : 0) <= $max_fanout} {
+    return 0
+  }
+  if {$driver eq "NULL"} {
+    error "clock fanout: [$net getName] has [llength $loads] loads and no cell driver"
+  }
+  set master [[$driver getInst] getMaster]
+  if {![regexp {^sg13g2_buf_} [$master getName]]} {
+    error "clock fanout: [$net getName] has [llength $loads] loads behind [$master getName]"
+  }
+  set groups [split_loads $loads $max_fanout]
+  foreach group $groups {
+    set index [incr ::clock_split_count]
+    set name "clknet_split_$index"
+    set buffer [odb::dbInst_create $block $master "${name}_buf"]
+    set child [odb::dbNet_create $block $name]
+    $child setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $child
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $child
+    set count [llength $group]
+    $buffer setOrient R0
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "clock fanout: [$net getName] group of $count loads on [$buffer getName]"
+  }
+  # the net now drives the group buffers, which may themselves be too many
+  split_clock_net $block $net $max_fanout
+  return 1
+}
+
+set ::clock_split_count 0
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr split [split_clock_net $block $net $max_fanout]
+  }
+}
+if {$split} {
+  global_connect
+  estimate_parasitics -placement
+}
+puts "clock fanout: $split tree nets split"
+
 # late arrival of the rising core_clk at a pin, at the slow corner, in ns
 proc late_arrival {pin_name} {
   sta::worst_slack_cmd max

@@ -4,8 +4,9 @@ Runs
 Every run that decided something, failed ones too. Slack is functional mode at the slow corner (1.08 V,
 125 C) with 0.21 ns of setup uncertainty and 5% derates, ideal clocks, wires estimated from placement.
 "Flow" figures are the flow's own reports, which use the platform's wire RC at detailed placement; "ours"
-are from ``tech/layer_rc.tcl``. Hold is before any hold repair. No run has reached the clock tree, so the
-overflow and DRC columns are empty.
+are from ``tech/layer_rc.tcl``. Up to P5, hold is before any hold repair. From G1 on, the figures are the
+full sign-off's, on the extracted routed layout with propagated clocks: setup in the ``func`` mode at the slow
+corner, hold the worst of both modes at the fast corner, and DRC the sign-off's DRC deck.
 
 .. list-table::
    :header-rows: 1
@@ -74,5 +75,23 @@ overflow and DRC columns are empty.
      -
      -
      - 2359 x 1179 um, 53% to 59%
+   * - G0
+     - ``aaec618``
+     - global route, failed
+     - +0.53 at the tree (estimate)
+     -
+     -
+     - 3,882
+     -
+     - 2359 x 1179 um
+   * - G1
+     - ``aaec618`` (flow ``f697e6b``)
+     - GDS, full sign-off
+     - +0.261
+     - 0
+     - +0.018
+     - 0
+     - 0 (router), DRC pass
+     - 2359 x 1179 um
 
-Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5).
+Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1).

@@ -21,11 +21,11 @@ SIGNAL_VIAS = ["Via1", "Via2", "Via3", "Via4"]
 TRACK_PITCH_UM = {"Metal1": 0.42, "Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48, "Metal5": 0.42}
 
 # Chance that a neighbouring track carries a wire of another net, as seen along
-# the routed length of each layer. These came from a routed and extracted trial
-# of this floorplan and flow; 'correlate' gives the values that fit a routed run
-# of the block itself, which replace them. Long buses run side by side on
-# Metal5, so its wires mostly have a neighbour.
-TRACK_OCCUPANCY = {"Metal1": 0.15, "Metal2": 0.13, "Metal3": 0.23, "Metal4": 0.25, "Metal5": 0.55}
+# the routed length of each layer. Metal2 to Metal5 are the values that
+# 'correlate' fitted to run G1, the block routed and extracted by OpenRCX with
+# this floorplan and flow; Metal1 carries no routed signal and keeps the trial's
+# figure.
+TRACK_OCCUPANCY = {"Metal1": 0.15, "Metal2": 0.36, "Metal3": 0.28, "Metal4": 0.24, "Metal5": 0.17}
 
 # Share of wire length per layer in the same trial, for the single figures of
 # set_wire_rc; clock nets are taken as routed on the upper three layers
