@@ -200,7 +200,9 @@ from the edge that accepts the 36th symbol.
 
 1. Live block. The start symbol's effective gap gives ``tau`` of the new block. The sequencer evaluates the
    model there, and each lane loads its start values. Every accepted symbol is written to its bank and
-   dechirped. The lanes' two-entry input queues hold the first symbols while the evaluation runs.
+   dechirped. The lanes' three-entry input queues hold the first symbols while the evaluation runs. Lane 0
+   needs the third entry when a start symbol drops a block of 5 to 7 symbols before that block's model has
+   arrived.
 2. Live update, at most 24 cycles from the edge that accepts the 36th symbol to the edge at which
    ``result_valid`` shows the live coefficient record (with ``result_ready`` high). The lane tree and CORDIC
    give the live residual ``e_new``. If the acquired flag is set, the correction is
@@ -361,6 +363,10 @@ are read again after the tree, so that the port budgets count from the mean regi
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``aaec618``, the RTL of run G1 and every later run. From here on an RTL change
-needs a reason from a sign-off or flow report, a design-review finding or a failing test, and its commit and
-run record name that reason. Testbench, constraints and flow may still change.
+The RTL is frozen with the three-entry lane queue, the RTL of run G3. From here on an RTL change needs a
+reason from a sign-off or flow report, a design-review finding or a failing test, and its commit and run
+record name that reason. Testbench, constraints and flow may still change.
+
+The one change after run G1 came from a failing test. A start symbol that drops a block of 5 symbols, offered
+right behind it, overflowed lane 0's two-entry queue, and the sequencer then waited for good in the live
+state. The bench's APB run now offers such a block, and the queue has three entries.

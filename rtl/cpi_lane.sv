@@ -1,6 +1,6 @@
 // Dechirp lane with its own bank of the pilot store.
 // Live symbols, and in the pass the two halves of each stored word, are rotated by the lane's phase and added
-// into the coherent accumulator. A live first symbol always passes through the two-entry queue and leaves it
+// into the coherent accumulator. A live first symbol always passes through the three-entry queue and leaves it
 // once its block's model is loaded, restarting the phase recursion and the accumulator. Bank writes go
 // straight to the wrapper.
 module cpi_lane
@@ -61,11 +61,11 @@ module cpi_lane
 
   logic [20:0]           live_entry;
   logic [1:0]            queue_count;
+  logic [2:0][20:0]      queue_entry;
   logic [20:0]           queue_head;
-  logic [20:0]           queue_tail;
   logic [1:0]            queue_count_next;
+  logic [2:0][20:0]      queue_entry_next;
   logic [20:0]           queue_head_next;
-  logic [20:0]           queue_tail_next;
   logic                  queued;
   logic                  queue_push;
   logic                  queue_pop;
@@ -167,35 +167,39 @@ module cpi_lane
 
   // Input queue. A live first symbol is queued even when its model is ready, so the choice between the next
   // model and the running phase comes from a register and not from the distribution wires. It costs one
-  // cycle on the lane's first symbol only, never on the last symbol of a block.
+  // cycle on the lane's first symbol only, never on the last symbol of a block. Three entries, because a
+  // start symbol that drops a block of 5 to 7 symbols reaches lane 0 while that block's first symbol and
+  // symbol 4 still wait for their model.
   assign live_entry = {live_first, live_q, live_i};
   assign queued = queue_count != 2'd0;
   assign queue_pop = ~stored_valid & queued & take;
   assign queue_push = live_valid & (queued | live_first);
+  assign queue_head = queue_entry[0];
+  assign queue_head_next = queue_entry_next[0];
 
   always_comb begin
     queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-    queue_head_next = queue_head;
-    queue_tail_next = queue_tail;
-    if (queue_pop && queue_count == 2'd2) begin
-      queue_head_next = queue_tail;
-    end else if (queue_push && (queue_count == 2'd0 || (queue_pop && queue_count == 2'd1))) begin
-      queue_head_next = live_entry;
+    queue_entry_next = queue_entry;
+    if (queue_pop) begin
+      queue_entry_next[0] = queue_entry[1];
+      queue_entry_next[1] = queue_entry[2];
     end
-    if (queue_push && (queue_count == 2'd2 || (queue_count == 2'd1 && !queue_pop))) begin
-      queue_tail_next = live_entry;
+    if (queue_push) begin
+      case (queue_count - 2'(queue_pop))
+        2'd0: queue_entry_next[0] = live_entry;
+        2'd1: queue_entry_next[1] = live_entry;
+        default: queue_entry_next[2] = live_entry;
+      endcase
     end
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
+      queue_entry <= '0;
     end else begin
       queue_count <= queue_count_next;
-      queue_head <= queue_head_next;
-      queue_tail <= queue_tail_next;
+      queue_entry <= queue_entry_next;
     end
   end
 
@@ -345,7 +349,7 @@ module cpi_lane
   stored_registered: assert property (@(posedge lane_clk) disable iff (!rst_n)
     stored_valid == (word_ready | second_ready));
   queue_overflow: assert property (@(posedge lane_clk) disable iff (!rst_n)
-    !(queue_push && !queue_pop && queue_count == 2'd2));
+    !(queue_push && !queue_pop && queue_count == 2'd3));
   pass_first_without_model: assert property (@(posedge lane_clk) disable iff (!rst_n)
     !(pass_mode && stored_valid && source_first && !model_pending));
   pass_model_overwritten: assert property (@(posedge lane_clk) disable iff (!rst_n)

@@ -1500,9 +1500,10 @@ module marfik_cpi_tb;
     end
     for (int k = 0; k < 24; k++) expect_read(sram_address[k], sram_value[k], "SRAM after writes outside the map");
 
-    // 5 orphans, 2 short blocks, then 2 blocks of which the second restarts the window
+    // 5 orphans, short blocks of 5 and 3 symbols, then 2 blocks of which the second restarts the window.
+    // The start right behind the 5-symbol block meets its first symbol and symbol 4 still queued in lane 0.
     offer_plain(5, 1'b0, 16'd0);
-    offer_plain(4, 1'b1, 16'd1476);
+    offer_plain(5, 1'b1, 16'd1476);
     offer_plain(3, 1'b1, 16'd1476);
     offer_plain(BLOCK_SYMBOLS, 1'b1, 16'd1476);
     wait_not_busy();
