@@ -101,6 +101,76 @@ if {$split} {
 }
 puts "clock fanout: $split tree nets split"
 
+# The tree builder leaves some registers on trunk nets, behind long wires. In
+# run G2 two of them reached 222 ps of clock slew at the typical corner, where
+# the limit is 150 ps. Each trunk net's registers get buffers of their own, in
+# groups of at most 8 near them, which also brings their arrival to the leaves'.
+# Delay-buffer nets are left as built, since their delay is the point.
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  set trunk 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      # a buffer that drives nothing is the tree builder's dummy load
+      set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        set trunk 1
+      }
+    } elseif {![$master isBlock] && ![regexp {gcp} [$master getName]]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  if {!$trunk || ![llength $registers] || $driver eq "NULL"} {
+    continue
+  }
+  if {[string match delaybuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {![regexp {^sg13g2_buf_} [$master getName]]} {
+    continue
+  }
+  foreach group [split_loads $registers $max_fanout] {
+    set index [incr ::clock_split_count]
+    set buffer [odb::dbInst_create $block $master "clknet_split_${index}_buf"]
+    set child [odb::dbNet_create $block "clknet_split_$index"]
+    $child setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $child
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $child
+    set count [llength $group]
+    $buffer setOrient R0
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr buffered $count
+    puts "trunk registers: $count of [$net getName] on [$buffer getName]"
+  }
+}
+if {$buffered} {
+  global_connect
+  estimate_parasitics -placement
+}
+puts "trunk registers: $buffered registers buffered"
+
 # late arrival of the rising core_clk at a pin, at the slow corner, in ns
 proc late_arrival {pin_name} {
   sta::worst_slack_cmd max
