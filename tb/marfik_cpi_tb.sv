@@ -114,6 +114,7 @@ module marfik_cpi_tb;
   bit keep_going = 1'b0;
   int errors = 0;
   real watchdog_ns = 2.0e5;
+  string watchdog_note = "";
 
   // failures
   task automatic fail(input string message);
@@ -176,7 +177,7 @@ module marfik_cpi_tb;
     forever begin
       #1000.0;
       if ($realtime > watchdog_ns) begin
-        $display("[%0.3f ns] watchdog: run exceeded %0.0f ns", $realtime, watchdog_ns);
+        $display("[%0.3f ns] watchdog: run exceeded %0.0f ns%s", $realtime, watchdog_ns, watchdog_note);
         $display("BENCH FAIL");
         $error("watchdog");
         $finish;
@@ -823,11 +824,23 @@ module marfik_cpi_tb;
   // plain symbols, the first with a start flag if drive_plain_start is set.
   localparam int OFFER_PLAIN = 3;
   localparam int OFFER_DROPS = 4;
+  localparam int OFFER_SWEEP = 5;
 
   // pauses before the start symbols that drop a block, by length in cycles
   localparam int LONGEST_DROP_PAUSE = 20;
   int drop_pauses [LONGEST_DROP_PAUSE + 1];
   int dropping_starts = 0;
+
+  // Drop sweep of open blocks of up to SWEEP_LONGEST symbols, each dropped after sweep_pause idle cycles. A
+  // point (length, pause) counts once the block that its start symbol opened is committed.
+  localparam int SWEEP_LONGEST = 9;
+  localparam int SWEEP_PAUSES = 3;
+  localparam int SWEEP_POINT_CYCLES = 4000;
+  int sweep_end = 0;
+  int sweep_pause = 0;
+  int sweep_drops = 0;
+  int sweep_length = 0;
+  int sweep_points [SWEEP_LONGEST + 1][SWEEP_PAUSES];
 
   bit          drive_pending = 1'b0;
   int          drive_mode = OFFER_CONTINUOUS;
@@ -853,6 +866,8 @@ module marfik_cpi_tb;
     int place;
     int pause;
     bit burst;
+    bit dropping;
+    longint open_edge;
 
     forever begin
       wait (drive_pending);
@@ -865,7 +880,7 @@ module marfik_cpi_tb;
       if (drive_mode == OFFER_PLAIN) begin
         last_symbol = drive_count;
       end else begin
-        last_symbol = symbol_count;
+        last_symbol = (drive_mode == OFFER_SWEEP) ? sweep_end : symbol_count;
         for (int n = 0; n < drive_first; n++) begin
           if (symbols[n][36]) start_index++;
         end
@@ -946,6 +961,25 @@ module marfik_cpi_tb;
           end
         end
 
+        // In the drop sweep every symbol comes back to back, but for sweep_pause idle cycles before each start
+        // symbol that drops a block.
+        dropping = 1'b0;
+        if (drive_mode == OFFER_SWEEP && word[36] && block_open) begin
+          dropping = 1'b1;
+          open_edge = last_accept_edge;
+          sweep_length = block_fill;
+          sweep_drops++;
+          watchdog_note = $sformatf(" in the drop sweep, at a block of %0d symbols dropped after %0d idle cycles",
+                                    block_fill, sweep_pause);
+          $display("drop sweep: start symbol after a block of %0d symbols and %0d idle cycles", block_fill,
+                   sweep_pause);
+          extend_watchdog(real'(SWEEP_POINT_CYCLES) * core_period);
+          repeat (sweep_pause) begin
+            pilot_idle();
+            @(negedge core_clk);
+          end
+        end
+
         // The offer stays until pilot_ready takes it. In random mode it is
         // pulled back now and then while pilot_ready is low.
         first_sample = 1'b1;
@@ -982,6 +1016,16 @@ module marfik_cpi_tb;
             end
           end
           if (word[36]) last_start = last_accept_edge;
+
+          // drop sweep points
+          if (dropping && last_accept_edge != open_edge + sweep_pause + 1) begin
+            fail($sformatf("drop sweep: start symbol after a block of %0d symbols taken after %0d idle cycles, offered after %0d",
+                           sweep_length, last_accept_edge - open_edge - 1, sweep_pause));
+          end
+          if (drive_mode == OFFER_SWEEP && sweep_length > 0 && !block_open) begin
+            if (sweep_length <= SWEEP_LONGEST) sweep_points[sweep_length][sweep_pause]++;
+            sweep_length = 0;
+          end
         end
       end
       pilot_idle();
@@ -1336,6 +1380,75 @@ module marfik_cpi_tb;
     if (worst > 6554) fail("noisy_pair: a live residual stayed above 0.1 cycle after the noisy pair");
   endtask
 
+  // The case's blocks up to the first one cut after more than SWEEP_LONGEST symbols, once for each pause,
+  // each time from a core reset so that the case's records hold. Every symbol comes back to back, so a start
+  // symbol right behind a short block meets that block's first symbols still queued in the lanes.
+  task automatic run_drop_sweep();
+    int missing;
+    int length;
+    longint accepted_before;
+    bit summary_kept;
+
+    sweep_end = 0;
+    for (int n = 0; n < symbol_count && sweep_end == 0; n++) begin
+      if (symbols[n][36]) begin
+        length = 1;
+        while (n + length < symbol_count && !symbols[n + length][36]) length++;
+        if (length > SWEEP_LONGEST && length < BLOCK_SYMBOLS) sweep_end = n;
+      end
+    end
+    if (sweep_end == 0) fail($sformatf("case %s has no block cut after more than %0d symbols", case_name, SWEEP_LONGEST));
+    foreach (sweep_points[k, j]) sweep_points[k][j] = 0;
+
+    summary_kept = has_summary;
+    for (int pause = 0; pause < SWEEP_PAUSES; pause++) begin
+      extend_watchdog(real'(8 * SWEEP_POINT_CYCLES) * core_period + 100000.0);
+      sweep_pause = pause;
+      sweep_drops = 0;
+      sweep_length = 0;
+      accepted_before = accepted_symbols;
+      record_index = 0;
+      compare_mode = COMPARE_PREFIX;
+      drive_case(OFFER_SWEEP, 0, 0, 1'b0);
+      while (records_taken < 3 * commits) @(core_sample);
+      watchdog_note = "";
+      extend_watchdog(100000.0);
+
+      // The summary counts the whole case, so only the framing rules judge this part of it.
+      has_summary = 1'b0;
+      shared_step(STEP_COUNTERS);
+      has_summary = summary_kept;
+      if (records_taken != 3 * commits) fail($sformatf("drop sweep: %0d records for %0d blocks", records_taken, commits));
+      if (accepted_symbols - accepted_before != sweep_end) begin
+        fail($sformatf("drop sweep: %0d of %0d symbols accepted", accepted_symbols - accepted_before, sweep_end));
+      end
+      if (sweep_drops == 0 || shorts != sweep_drops) begin
+        fail($sformatf("drop sweep: ERR_SHORT counted %0d of %0d dropped blocks", shorts, sweep_drops));
+      end
+      $display("drop sweep: %0d idle cycles before each dropping start: %0d drops, %0d blocks, %0d records match",
+               pause, sweep_drops, commits, record_index);
+
+      // a fresh start for the next pass and for the whole case
+      @(negedge core_clk);
+      core_reset_assert();
+      wait_core_cycles(4);
+      core_reset_release();
+      read_after_reset(REG_ID, ID_VALUE, "ID after a core reset in the drop sweep");
+      replay_config(1'b1);
+    end
+
+    missing = 0;
+    for (int k = 1; k <= SWEEP_LONGEST; k++) begin
+      for (int j = 0; j < SWEEP_PAUSES; j++) begin
+        if (sweep_points[k][j] == 0) begin
+          missing++;
+          $display("drop sweep: no full block after a block of %0d symbols dropped after %0d idle cycles", k, j);
+        end
+      end
+    end
+    if (missing != 0) fail($sformatf("drop sweep: %0d points not covered", missing));
+  endtask
+
   // Blocks cut short after 1 to 35 symbols, with pauses before the next start symbol and gaps around block
   // starts, so that the lanes' queues fill while a first symbol waits for its model.
   task automatic run_drops();
@@ -1344,6 +1457,8 @@ module marfik_cpi_tb;
     extend_watchdog(case_time_ns(900) + 100000.0);
     foreach (drop_pauses[k]) drop_pauses[k] = 0;
     replay_config(1'b0);
+    run_drop_sweep();
+    extend_watchdog(case_time_ns(900) + 100000.0);
     start_compare();
     drive_case(OFFER_DROPS, 0, 0, 1'b0);
     shared_step(STEP_FINISH);
