@@ -74,13 +74,14 @@ correlate-rc: flow-final
 	$(OPENROAD) -python tech/setup.py correlate --odb $(FINAL_ODB) --spef $(FINAL_SPEF) \
 	  --output $(OWN_OUT)/layer_rc_scaled.csv --scale-table 1.2; test $$? -eq 1
 
-# each stage's slack against the extracted sign-off; margins of 1 ps must fail (status 1)
+# Each stage's slack against the sign-off's own layout and extraction, whose
+# worst slack must match its report; margins of 1 ps must fail (status 1).
+SLACK_ARGS = --results $(FLOW_RESULTS) --final-odb $(SIGNOFF_OUT)/layout/final.odb \
+  --final-spef $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef --signoff-report $(SIGNOFF_OUT)/report.json
 correlate-slack: flow-final
-	python3 scripts/stage_slack.py --results $(FLOW_RESULTS) --signoff-report $(SIGNOFF_OUT)/report.json \
-	  --out $(OWN_OUT)/stage_slack --threads $(SIGNOFF_CORES)
+	python3 scripts/stage_slack.py $(SLACK_ARGS) --out $(OWN_OUT)/stage_slack --threads $(SIGNOFF_CORES)
 	sed -E '/^[a-z_]+,[0-9]/s/^([a-z_]+),[0-9.]+,/\1,0.001,/' tech/stage_margins.csv > $(OWN_OUT)/margins_tight.csv
-	python3 scripts/stage_slack.py --results $(FLOW_RESULTS) --signoff-report $(SIGNOFF_OUT)/report.json \
-	  --out $(OWN_OUT)/stage_slack --output $(OWN_OUT)/stage_slack_tight.csv \
+	python3 scripts/stage_slack.py $(SLACK_ARGS) --out $(OWN_OUT)/stage_slack --output $(OWN_OUT)/stage_slack_tight.csv \
 	  --margins $(OWN_OUT)/margins_tight.csv --reuse; test $$? -eq 1
 
 # Hand-off views: GDS, abstract LEF, netlist, parasitics, constraints, and a

@@ -52,7 +52,8 @@ R16 come from a second reading of the plan.
      - high
      - Lane regions are sized from the trial synthesis at about 70% local density.
      - placement record in ``runs/`` with the density of each lane region and the congestion at global route
-       (open: the lane regions are not applied yet and no run has reached global route)
+       (open: the lane regions are not applied; runs G1 to G3 place the lanes without regions at 53% starting
+       utilization and route with no global-route overflow)
    * - R6
      - The cell estimate left out most of the CORDIC and the estimator's multipliers.
      - medium
@@ -64,7 +65,9 @@ R16 come from a second reading of the plan.
      - medium
      - The SRAM clock pins are clocked about 0.7 ns ahead of the flops around them.
      - clock-tree record with the SRAM clock-pin arrivals against the register mean, and sign-off hold slack
-       at both corners (open: no clock tree yet; before it the SRAM data inputs miss hold by 0.74 ns)
+       at both corners: in run G3 the SRAM clock pins are 0.62 to 0.78 ns ahead of the register mean at the
+       clock tree (``4_sram_clock.rpt``), and hold passes in both modes at every corner
+       (``runs/routed_g2_g3.rst``)
    * - R8
      - An APB reset during a weight write that the core holds clears request, address and data together, and
        the core writes zeros into a weight word that a core reset keeps.
@@ -108,7 +111,9 @@ R16 come from a second reading of the plan.
      - The gaps of dropped blocks are added to the next block's gap (20 bits, saturating). A gap beyond the
        window's largest gap restarts the window.
      - ``test=malformed`` and ``test=drops``: blocks cut after every length from 1 to 35 symbols, with pauses,
-       against the model, and the ERR_SHORT count
+       against the model, and the ERR_SHORT count. The drops run also sweeps blocks of 1 to 9 symbols dropped
+       after 0, 1 and 2 idle cycles, which found lane 0's input queue too short (RTL freeze in the
+       specification)
    * - R14
      - An asynchronous core reset just before an edge clears the registers feeding the weight SRAM wrapper, so
        its unreset address register captures a mix of old and cleared bits while a synchronously cleared
