@@ -9,10 +9,46 @@ must lie from the extracted sign-off slack. Where a stage reads optimistic, the
 flow repairs it to at least its margin, so that the design still closes once
 the missing effects arrive. The figures stand in ``tech/stage_margins.csv``.
 
-They are estimates. No routed and extracted run of this block exists yet, so
-none of them has been correlated. The first signed-off run records each stage's
-worst-1% slack beside the sign-off slack, and the table is then set from those
-figures.
+They are still estimates, but run G3 has now been judged against them. The
+table below gives the mean setup slack of the worst 1% of endpoints at each
+stage of G3, against the same endpoints in the sign-off's own layout and
+extraction (``make correlate-slack``, ``scripts/stage_slack.py``). Paths into
+and out of the SRAMs are left out at synthesis and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Stage (ns)
+     - Sign-off (ns)
+     - Difference (ns)
+     - Margin (ns)
+   * - synthesis
+     - -0.291
+     - 0.389
+     - -0.680
+     - 1.20
+   * - placement
+     - 0.229
+     - 0.389
+     - -0.159
+     - 0.50
+   * - clock tree
+     - 0.699
+     - 0.401
+     - +0.297
+     - 0.40
+   * - global route
+     - 0.269
+     - 0.401
+     - -0.132
+     - 0.60
+
+Every stage lies within its margin. The clock tree stage reads 0.3 ns
+optimistic, which is the repair target of 0.6 ns doing its job, and global
+route now reads slightly pessimistic, as expected. The margins are kept until a
+second run confirms them. The same script fails on every stage when each margin
+is set to 1 ps.
 
 Wire model before routing
 -------------------------

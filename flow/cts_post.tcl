@@ -18,6 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 # buffer driving every cluster of a small tree (run G1: apb_pclk's root at 16).
 # The loads are halved along their longer spread until each half is within the
 # limit, and each group gets a buffer of the driver's cell at its centre.
+set ::clock_split_count 0
+
 proc split_loads {loads max_fanout} {
   if {[llength $loads] <= $max_fanout} {
     return [list $loads]
@@ -36,6 +38,30 @@ proc split_loads {loads max_fanout} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
                  [split_loads [lrange $sorted $half end] $max_fanout]]
+}
+
+# a buffer of the given cell at the centre of a group of loads, which it then drives
+proc buffer_group {block master net group} {
+  set name "clknet_split_[incr ::clock_split_count]"
+  set buffer [odb::dbInst_create $block $master "${name}_buf"]
+  set child [odb::dbNet_create $block $name]
+  $child setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $child
+    incr sum_x $x
+    incr sum_y $y
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $child
+  set count [llength $group]
+  $buffer setOrient R0
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc split_clock_net {block net max_fanout} {
@@ -59,36 +85,15 @@ proc split_clock_net {block net max_fanout} {
   if {![regexp {^sg13g2_buf_} [$master getName]]} {
     error "clock fanout: [$net getName] has [llength $loads] loads behind [$master getName]"
   }
-  set groups [split_loads $loads $max_fanout]
-  foreach group $groups {
-    set index [incr ::clock_split_count]
-    set name "clknet_split_$index"
-    set buffer [odb::dbInst_create $block $master "${name}_buf"]
-    set child [odb::dbNet_create $block $name]
-    $child setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $child
-      incr sum_x $x
-      incr sum_y $y
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $child
-    set count [llength $group]
-    $buffer setOrient R0
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    puts "clock fanout: [$net getName] group of $count loads on [$buffer getName]"
+  foreach group [split_loads $loads $max_fanout] {
+    set buffer [buffer_group $block $master $net $group]
+    puts "clock fanout: [$net getName] group of [llength $group] loads on [$buffer getName]"
   }
   # the net now drives the group buffers, which may themselves be too many
   split_clock_net $block $net $max_fanout
   return 1
 }
 
-set ::clock_split_count 0
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -142,27 +147,9 @@ foreach net [$block getNets] {
     continue
   }
   foreach group [split_loads $registers $max_fanout] {
-    set index [incr ::clock_split_count]
-    set buffer [odb::dbInst_create $block $master "clknet_split_${index}_buf"]
-    set child [odb::dbNet_create $block "clknet_split_$index"]
-    $child setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $child
-      incr sum_x $x
-      incr sum_y $y
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $child
-    set count [llength $group]
-    $buffer setOrient R0
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    incr buffered $count
-    puts "trunk registers: $count of [$net getName] on [$buffer getName]"
+    set buffer [buffer_group $block $master $net $group]
+    incr buffered [llength $group]
+    puts "trunk registers: [llength $group] of [$net getName] on [$buffer getName]"
   }
 }
 if {$buffered} {
