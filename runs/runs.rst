@@ -93,5 +93,24 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 0 (router), DRC pass
      - 2359 x 1179 um
+   * - G2
+     - ``aaec618`` (flow ``936102e``)
+     - GDS, full sign-off
+     - +0.104
+     - 0
+     - +0.039
+     - 0
+     - 0 (router), DRC pass
+     - 2359 x 1179 um, 62.8%
+   * - G3
+     - ``077f34e`` (flow ``1667535``)
+     - GDS, full sign-off
+     - -0.076
+     - -0.076
+     - +0.021
+     - 0
+     - 0 (router), DRC pass
+     - 2359 x 1179 um, 63.9%
 
-Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1).
+Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
+(G2 and G3). ``signoff.csv`` holds the figures of G3's sign-off, written by ``signoff run --record``.
