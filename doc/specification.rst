@@ -201,7 +201,7 @@ from the edge that accepts the 36th symbol.
 1. Live block. The start symbol's effective gap gives ``tau`` of the new block. The sequencer evaluates the
    model there, and each lane loads its start values. Every accepted symbol is written to its bank and
    dechirped. The lanes' three-entry input queues hold the first symbols while the evaluation runs. Lane 0
-   needs the third entry when a start symbol drops a block of 5 to 7 symbols before that block's model has
+   needs the third entry when a start symbol drops a block of 5 or 6 symbols before that block's model has
    arrived.
 2. Live update, at most 24 cycles from the edge that accepts the 36th symbol to the edge at which
    ``result_valid`` shows the live coefficient record (with ``result_ready`` high). The lane tree and CORDIC

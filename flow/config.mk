@@ -23,8 +23,11 @@ export ADDITIONAL_GDS = $(foreach m,$(MARFIK_SRAMS),$(MARFIK_SRAM_DIR)/gds/$(m).
 
 # corners: slow for setup, fast for hold, SRAMs in both
 export CORNERS = slow fast
+# The SRAMs' slow views are run-time copies with a tighter input transition
+# limit (flow/sram_libs.py), which flow.mk writes before synthesis.
+export MARFIK_LIBS ?= $(abspath $(WORK_HOME))/libs
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach m,$(MARFIK_SRAMS),$(MARFIK_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+                        $(foreach m,$(MARFIK_SRAMS),$(MARFIK_LIBS)/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(MARFIK_SRAMS),$(MARFIK_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -32,7 +35,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # technology set-up (tech/setup.py)
 export DONT_USE_CELLS = $(shell grep -v '^\#' $(MARFIK_ROOT)/tech/cells_dont_use.txt)
 export FILL_CELLS = $(shell grep -v '^\#' $(MARFIK_ROOT)/tech/cells_fill.txt)
-export LAYER_PARASITICS_FILE = $(MARFIK_ROOT)/tech/layer_rc.tcl
+export LAYER_PARASITICS_FILE = $(MARFIK_FLOW)/layer_rc_corners.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -49,11 +52,14 @@ export MAKE_TRACKS = $(MARFIK_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(MARFIK_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(MARFIK_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MARFIK_FLOW)/macro_place.tcl
-export MACRO_PLACE_HALO = 10 10
+export MARFIK_MACRO_KEEPOUT = 10
+export MACRO_PLACE_HALO = $(MARFIK_MACRO_KEEPOUT) $(MARFIK_MACRO_KEEPOUT)
 export PDN_TCL = $(MARFIK_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# the cells that drive each SRAM's inputs move to its pin edge before repair
+export PRE_RESIZE_TCL = $(MARFIK_FLOW)/sram_inputs.tcl
 # Repair keeps 20% from Liberty's slew and load limits, for the estimate's
 # error against extraction: in run G1 three SRAM data outputs that repair saw
 # within 64 fF reached 83 fF once routed.

@@ -18,20 +18,25 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/marfik_cpi/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/marfik_cpi/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/marfik_cpi/base
 FLOW_PLAN = $(abspath $(FLOW_WORK))/plan
+FLOW_LIBS = $(abspath $(FLOW_WORK))/libs
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
-  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))" MARFIK_PLAN=$(FLOW_PLAN)
+  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))" MARFIK_PLAN=$(FLOW_PLAN) MARFIK_LIBS=$(FLOW_LIBS)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc)) $(FLOW_DIR)/marfik_cpi.flow.sdc
-FLOW_NETLIST_INPUTS = $(FLOW_RTL) $(FLOW_RTL_INCLUDES) $(FLOW_ROOT)/tech/cells_dont_use.txt $(FLOW_DIR)/config.mk
+FLOW_NETLIST_INPUTS = $(FLOW_RTL) $(FLOW_RTL_INCLUDES) $(FLOW_ROOT)/tech/cells_dont_use.txt $(FLOW_DIR)/config.mk \
+  $(FLOW_DIR)/sram_libs.py
 FLOW_SYNTH_INPUTS = $(FLOW_CONSTRAINTS)
 FLOW_PLAN_INPUTS = $(FLOW_DIR)/floorplan.py
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,make_tracks.tcl fastroute.tcl scan_swap.tcl macro_place.tcl pdn.tcl) \
   $(addprefix $(FLOW_ROOT)/tech/,layer_rc.tcl cells_fill.txt)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
+FLOW_REPAIR_INPUTS = $(FLOW_DIR)/sram_inputs.tcl
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl config_route.mk)
+FLOW_ECO_INPUTS = $(FLOW_DIR)/eco.tcl
+FLOW_ECO_SETTINGS = MARFIK_ECO_SLEW_MARGIN=10 MARFIK_ECO_CAP_MARGIN=10 MARFIK_ECO_SETUP_MARGIN=0.02 MARFIK_ECO_HOLD_MARGIN=0.02
 FLOW_CHECK_INPUTS = $(addprefix $(FLOW_DIR)/,check_constraints.tcl check_grid.tcl) $(FLOW_ROOT)/scripts/check_floorplan.py
 
 # $(1) stage, $(2) files, $(3) settings, $(4) stage before, $(5) result that must exist
@@ -43,22 +48,24 @@ $(FLOW_STAMPS)/$(1).hash: flow-always $(if $(4),$(FLOW_STAMPS)/$(4).hash)
 	@test -f $(5) || rm -f $(FLOW_STAMPS)/$(1).done
 endef
 
-.PHONY: flow-always flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-global-route flow-route flow-final flow-check flow-ci flow-clean
+.PHONY: flow-always flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-global-route flow-route flow-eco flow-final flow-check flow-ci flow-clean
 
 $(eval $(call flow-stamp,netlist,$(FLOW_NETLIST_INPUTS),$(notdir $(FLOW_RTL)),,$(FLOW_RESULTS)/1_2_yosys.v))
 $(eval $(call flow-stamp,synth,$(FLOW_SYNTH_INPUTS),,netlist,$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call flow-stamp,plan,$(FLOW_PLAN_INPUTS),$(FLOW_CORE_HEIGHT),synth,$(FLOW_PLAN)/floorplan.mk))
 $(eval $(call flow-stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),,plan,$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call flow-stamp,global_place,$(FLOW_PLACE_INPUTS),,floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb))
-$(eval $(call flow-stamp,place,,,global_place,$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call flow-stamp,place,$(FLOW_REPAIR_INPUTS),,global_place,$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call flow-stamp,cts,$(FLOW_CTS_INPUTS),,place,$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call flow-stamp,global_route,,,cts,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call flow-stamp,route,,,global_route,$(FLOW_RESULTS)/5_route.odb))
-$(eval $(call flow-stamp,final,,,route,$(FLOW_RESULTS)/6_final.gds))
+$(eval $(call flow-stamp,eco,$(FLOW_ECO_INPUTS),$(FLOW_ECO_SETTINGS),route,$(FLOW_RESULTS)/5_4_eco.odb))
+$(eval $(call flow-stamp,final,,,eco,$(FLOW_RESULTS)/6_final.gds))
 $(eval $(call flow-stamp,check,$(FLOW_CHECK_INPUTS),,global_place,$(FLOW_REPORTS)/check_floorplan.log))
 
 # synthesis, then the netlist and constraints in a database
 $(FLOW_STAMPS)/netlist.done: $(FLOW_STAMPS)/netlist.hash
+	python3 $(FLOW_DIR)/sram_libs.py $(FLOW_LIBS) $(FLOW_KIT_SRAM_SLOW_LIBS)
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
@@ -101,8 +108,23 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing and electrical repair on the extracted routed block, then routing of
+# the nets that it touched. It starts from the filled routed database each time
+# and replaces 5_route.odb with its result.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(FLOW_ECO_SETTINGS) \
+	  MARFIK_SLOW_LIBS="$(FLOW_SLOW_LIBS)" MARFIK_FAST_LIBS="$(FLOW_FAST_LIBS)" \
+	  MARFIK_ODB_IN=$(abspath $(FLOW_RESULTS))/5_3_fillcell.odb MARFIK_SDC_IN=$(abspath $(FLOW_RESULTS))/5_route.sdc \
+	  MARFIK_ODB_OUT=$(abspath $(FLOW_RESULTS))/5_4_eco.odb MARFIK_SPEF_TMP=$(abspath $(FLOW_RESULTS))/5_4_eco.spef \
+	  MARFIK_REPORT=$(abspath $(FLOW_REPORTS))/5_4_eco.rpt MARFIK_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_4_eco_drc.rpt \
+	  MARFIK_RCX_RULES=$(FLOW_RCX_RULES)
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # metal fill, extraction and the final database, then the GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done
 	$(FLOW_ORFS) do-finish
 	$(FLOW_ORFS) do-gds
 	touch $@
@@ -127,8 +149,10 @@ $(FLOW_STAMPS)/check.done: $(FLOW_STAMPS)/check.hash $(FLOW_STAMPS)/global_place
 	touch $@
 
 FLOW_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-FLOW_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach m,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FLOW_KIT_SRAM_SLOW_LIBS = $(foreach m,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FLOW_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_KIT_SRAM_SLOW_LIBS)
+
+FLOW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 FLOW_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
@@ -140,6 +164,7 @@ flow-place: $(FLOW_STAMPS)/place.done
 flow-cts: $(FLOW_STAMPS)/cts.done
 flow-global-route: $(FLOW_STAMPS)/global_route.done
 flow-route: $(FLOW_STAMPS)/route.done
+flow-eco: $(FLOW_STAMPS)/eco.done
 flow-final: $(FLOW_STAMPS)/final.done
 flow-check: $(FLOW_STAMPS)/check.done
 flow-ci: flow-check

@@ -168,7 +168,7 @@ module cpi_lane
   // Input queue. A live first symbol is queued even when its model is ready, so the choice between the next
   // model and the running phase comes from a register and not from the distribution wires. It costs one
   // cycle on the lane's first symbol only, never on the last symbol of a block. Three entries, because a
-  // start symbol that drops a block of 5 to 7 symbols reaches lane 0 while that block's first symbol and
+  // start symbol that drops a block of 5 or 6 symbols reaches lane 0 while that block's first symbol and
   // symbol 4 still wait for their model.
   assign live_entry = {live_first, live_q, live_i};
   assign queued = queue_count != 2'd0;

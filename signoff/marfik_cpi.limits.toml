@@ -87,3 +87,8 @@ max = 24
 figure = "pass_lane_cycles"
 value = "bench_max_pass_cycles * bench_lanes"
 max = 2016
+
+# outline at RTL freeze: 53% starting utilization, twice as wide as tall (2358.72 x 1179.36 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2790000

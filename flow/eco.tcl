@@ -1,0 +1,147 @@
+# Timing and electrical ECO on the routed block, with extracted parasitics
+
+# corners: slow for setup, slew and load, fast for hold; the kit's own views
+define_corners slow fast
+foreach lib $::env(MARFIK_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(MARFIK_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(MARFIK_ODB_IN)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set report [open $::env(MARFIK_REPORT) w]
+
+# Extraction at typical, then the capacitance spread that sign-off gives its
+# slow and fast corners (C_UNIT 1.12 and 0.88 PF in its parasitics).
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(MARFIK_RCX_RULES)
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc figures {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set line [format "%-8s setup %.3f ns, hold %.3f ns, slew misses %d, load misses %d" \
+    $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew $cap]
+  puts $line
+  puts $::report $line
+}
+
+# before
+extract $::env(MARFIK_SPEF_TMP)
+set ::clock_tree_built 1
+read_sdc $::env(MARFIK_SDC_IN)
+sta::set_recovery_removal_checks_enabled 1
+figures before
+
+# cells and nets before the repairs
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# repairs, with sizing and buffering only
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(MARFIK_ECO_SLEW_MARGIN) -cap_margin $::env(MARFIK_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(MARFIK_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
+repair_timing -hold -hold_margin $::env(MARFIK_ECO_HOLD_MARGIN) -allow_setup_violations
+
+# Only new and resized cells may move: the others are locked while the
+# placement is legalized.
+set resized {}
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $name
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {$inst_name in $resized || $inst_name in $added} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+}
+global_route -end_incremental
+puts $report "cells resized [llength $resized], cells added [llength $added], nets rerouted [llength $touched]"
+foreach name $resized {
+  puts $report "resized $name [dict get $masters_before $name] -> [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $added {
+  puts $report "added $name [[[$block findInst $name] getMaster] getName]"
+}
+
+# routing, antennas and fillers
+detailed_route \
+  -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas
+  detailed_route \
+    -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
+  check_antennas
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(MARFIK_ODB_OUT)
+
+# after, on a fresh extraction
+extract $::env(MARFIK_SPEF_TMP)
+figures after
+close $report
