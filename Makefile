@@ -4,12 +4,15 @@ CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test cases check-cases bench function early signoff own-checks scan-shift four-state \
-  clock-tree correlate-rc correlate-slack handoff clean
+  clock-tree correlate-rc correlate-slack lane-density tech-setup handoff clean
 
 all: flow-final
 
-# test command of the README and CI
-test: check-cases function flow-ci early
+# test command of the README and CI: the function checks and the flow up to
+# global placement run side by side, on 7 and 8 of the 15 cores
+test: check-cases
+	$(MAKE) -j 2 function flow-ci SIGNOFF_CORES=7 FLOW_THREADS=8
+	$(MAKE) early
 
 # reference model cases
 cases:
@@ -42,11 +45,11 @@ OPENROAD = openroad -no_init -no_splash -threads $(SIGNOFF_CORES) -exit
 
 signoff: flow-final
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack
+own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack lane-density
 
 # each check also runs once on a spoiled input, where it must fail
 scan-shift: flow-final
@@ -83,6 +86,17 @@ correlate-slack: flow-final
 	sed -E '/^[a-z_]+,[0-9]/s/^([a-z_]+),[0-9.]+,/\1,0.001,/' tech/stage_margins.csv > $(OWN_OUT)/margins_tight.csv
 	python3 scripts/stage_slack.py $(SLACK_ARGS) --out $(OWN_OUT)/stage_slack --output $(OWN_OUT)/stage_slack_tight.csv \
 	  --margins $(OWN_OUT)/margins_tight.csv --reuse; test $$? -eq 1
+
+# Density of each lane's cells after placement and the global-route usage over
+# them (design review R5)
+lane-density: flow-final
+	mkdir -p $(OWN_OUT)
+	$(OPENROAD) -python scripts/lane_density.py --place $(FLOW_RESULTS)/3_place.odb \
+	  --route $(FLOW_RESULTS)/5_1_grt.odb --output $(OWN_OUT)/lane_density.csv
+
+# the cell list, layer RC table and stage margins from the kit and the committed runs
+tech-setup:
+	python3 tech/setup.py
 
 # Hand-off views: GDS, abstract LEF, netlist, parasitics, constraints, and a
 # timing model a corner, each corner in a session of its own.

@@ -2,53 +2,203 @@ Stage margins
 =============
 
 Every stage of the flow times the design with less information than sign-off
-has. Synthesis knows no wires, placement knows no clock tree, and global
-routing knows the route guides but not the final wires. We give each stage a
-setup margin: the distance within which its slack on the worst 1% of endpoints
-must lie from the extracted sign-off slack. Where a stage reads optimistic, the
-flow repairs it to at least its margin, so that the design still closes once
-the missing effects arrive. The figures stand in ``tech/stage_margins.csv``.
+has. Synthesis knows no wires and no clock tree, placement knows no clock tree,
+and global routing knows the route guides but not the final wires. We give each
+stage a setup margin, the distance within which its slack on the worst 1% of
+endpoints must lie from the extracted sign-off slack. A stage that reads
+optimistic must be repaired to at least its margin, so that the design still
+closes once the missing effects arrive. A stage that reads pessimistic may show
+a worst-1% mean down to minus its margin on a design that will close.
 
-They are still estimates, but run G3 has now been judged against them. The
-table below gives the mean setup slack of the worst 1% of endpoints at each
-stage of G3, against the same endpoints in the sign-off's own layout and
-extraction (``make correlate-slack``, ``scripts/stage_slack.py``). Paths into
-and out of the SRAMs are left out at synthesis and placement.
+The margins stand in ``tech/stage_margins.csv``. ``tech/setup.py`` writes that
+file from the committed stage-slack results of the runs that it lists, with the
+rule given below, and no figure in it is set by hand.
+
+Measurement
+-----------
+
+``scripts/stage_slack.py`` (``make correlate-slack``) times the database of
+each stage in mode ``func`` at the slow corner and takes the mean setup slack
+of its worst 1% of endpoints. The scan data inputs are left out, because they
+take only shift paths. The same statistic on the sign-off's own layout and
+slow extraction is the reference, and the script first checks that its worst
+slack there equals the worst setup slack in the sign-off report, within 5 ps.
+The difference is the stage's mean minus the sign-off mean, so a negative
+difference means the stage reads pessimistic.
+
+Each stage is timed as the flow sees it at that stage, under the functional
+constraints that sign-off uses. Synthesis and placement
+have ideal clocks, the clock tree and global route stages propagate them, and
+the wires before routing are estimated from the flow's own layer RC set-up. The
+tree clocks the SRAM pins about 0.7 ns ahead of the registers around them. Until
+it is built, the flow's constraints give the SRAM clock pins an ideal latency of
+-0.7 ns to model that lead, and the script does the same, so the paths into and
+out of the SRAMs count at every stage.
+
+The check fails when it cannot run, when the sign-off report does not match the
+layout (run G3's layout against run G2's report fails), and with every margin
+set to 1 ps, which ``make correlate-slack`` runs each time and expects to fail.
+
+Measured differences
+--------------------
+
+Run G3 is the only routed run whose stage databases and sign-off layout are
+still on disk. The table gives its figures with the method above.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Endpoints
      - Stage (ns)
      - Sign-off (ns)
      - Difference (ns)
-     - Margin (ns)
    * - synthesis
-     - -0.291
-     - 0.389
-     - -0.680
-     - 1.20
+     - 9,085
+     - -0.245
+     - 0.402
+     - -0.648
    * - placement
-     - 0.229
-     - 0.389
-     - -0.159
-     - 0.50
+     - 9,093
+     - 0.122
+     - 0.402
+     - -0.281
    * - clock tree
-     - 0.699
-     - 0.401
-     - +0.297
-     - 0.40
+     - 9,093
+     - 0.559
+     - 0.402
+     - +0.157
    * - global route
-     - 0.269
-     - 0.401
-     - -0.132
-     - 0.60
+     - 9,094
+     - 0.032
+     - 0.402
+     - -0.370
 
-Every stage lies within its margin. The clock tree stage reads 0.3 ns
-optimistic, which is the repair target of 0.6 ns doing its job, and global
-route now reads slightly pessimistic, as expected. The margins are kept until a
-second run confirms them. The same script fails on every stage when each margin
-is set to 1 ps.
+The result is in ``runs/stage_slack_g3.csv``. Runs G1 and G3 were first judged
+the earlier way, with the SRAM paths left out at synthesis and placement, no
+SRAM clock lead, and the nominal layer RC table at every corner. The table
+below shows what each change does on G3, and what G1's record gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G1, earlier way (ns)
+     - G3, earlier way (ns)
+     - G3, SRAM paths in (ns)
+     - G3, flow's wires (ns)
+   * - synthesis
+     - -0.62
+     - -0.680
+     - -0.647
+     - -0.648
+   * - placement
+     - +0.03
+     - -0.159
+     - -0.149
+     - -0.281
+   * - clock tree
+     - +0.19
+     - +0.297
+     - +0.297
+     - +0.157
+   * - global route
+     - -0.05
+     - -0.132
+     - -0.132
+     - -0.370
+
+The last column is the method above. Taking the SRAM paths in moves synthesis
+and placement only through the larger endpoint count, because no SRAM path is
+among the worst 1% at any stage of G3, with the lead or without it. With the
+lead, G3's placement reads the paths into the SRAMs 0.33 ns and the paths out
+of them 0.14 ns above sign-off on average. Without it those would be 1.03 ns
+and -0.56 ns. The worst SRAM read path is at 1.49 ns at placement and 1.30 ns
+at sign-off, well clear of the worst 1%.
+
+The flow's slow-corner estimate, with 12% more capacitance than the nominal
+table, costs placement 0.13 ns, the clock tree 0.14 ns and global route
+0.24 ns on G3. Placement and global route read pessimistic, so they move
+further from sign-off, while the clock tree stage moves closer to it.
+
+Run G2 cannot be measured again, because its sign-off layout is no longer on
+disk. The other routed database on disk holds G3's synthesis and placement
+routed with G2's clock-tree step, and it was never signed off. G1's databases
+are gone too, so its figures are those of its run record (Routed runs G0 and
+G1), measured the earlier way.
+
+Margins
+-------
+
+Each stage's margin is the largest measured difference, taken without sign,
+plus an allowance of 0.20 ns, rounded up to the next 0.05 ns. The allowance is
+the largest change of any stage's difference from run G1 to run G3, both
+judged the earlier way (0.19 ns at placement). The measured differences come
+from G3 alone, because G1 was judged without the SRAM paths and with nominal
+wires. The run list in ``tech/setup.py`` was closed before the release run,
+so a later run is judged by these margins and never widens them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Largest difference, G3 (ns)
+     - Margin (ns)
+     - Stage reads
+   * - synthesis
+     - -0.648
+     - 0.85
+     - pessimistic
+   * - placement
+     - -0.281
+     - 0.50
+     - pessimistic
+   * - clock tree
+     - +0.157
+     - 0.40
+     - optimistic
+   * - global route
+     - -0.370
+     - 0.60
+     - pessimistic
+
+The synthesis margin was 1.2 ns, an estimate made before any routed run. It
+added the longest register-to-register wires (about 0.7 ns for 1.8 mm of
+Metal3), the scan mux (about 0.18 ns) and the skew between gated and free
+clock branches (0.15 to 0.3 ns). G1 measured -0.62 ns and G3 -0.65 ns, so
+synthesis reads pessimistic, not optimistic as expected. We put this down to the
+synthesized netlist, which ABC maps for area, and to the repair at placement,
+which gains more than the wires, the scan mux and the tree later cost. The
+estimate is replaced by the measured rule, which gives 0.85 ns.
+
+The clock tree stage reads optimistic because the flow repairs it to 0.6 ns of
+setup slack (``MARFIK_CTS_SETUP_MARGIN`` in ``flow/config_route.mk``) on wires
+that are still estimated from placement, and routing then takes part of that
+back. The 0.6 ns target stays above the 0.40 ns margin. Global route reads
+pessimistic on G3, by 0.13 ns with the nominal table and by 0.37 ns with the
+flow's slow-corner estimate, so the estimate of the guided wires lies above
+what extraction gives.
+
+The release run differs from G3 in two ways that bear on the margins.
+Placement now repairs with the SRAM clock lead in its constraints, and the
+registers in front of the SRAM inputs are placed at the macro pin edge. Both
+change the paths around the SRAMs, which on G3 stay 0.69 to 1.7 ns clear of
+the worst 1% at every stage. Longer paths into those registers can enter the worst 1%, and
+they are timed at every stage like any other path.
+
+New blocks
+----------
+
+Another SG13G2 block in this flow can start from this table before it has a
+routed run of its own. It repairs the clock tree stage to at least that
+stage's margin, since that stage reads optimistic, and it can treat a
+worst-1% mean down to minus the margin at synthesis, placement and global route
+as a design that will close. The table holds for this flow's repair settings,
+the slow corner and a period near 7.1 ns, and it rests on one routed run, so a
+new block runs ``scripts/stage_slack.py`` on its first signed-off run and
+commits the result as ``runs/stage_slack_NAME.csv``. Its runs go into
+``MARGIN_RUNS`` in ``tech/setup.py`` and the table is written again, but only
+ahead of the run that the margins are to judge, never after it.
 
 Wire model before routing
 -------------------------
@@ -83,62 +233,10 @@ and the short pin connections carry capacitance that a length-based estimate
 leaves out. The platform's own values, fitted to other designs, put 2.5 ohm/um
 on Metal2, six times the rules' figure.
 
-Margins
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Margin (ns)
-     - Stage reads
-     - Repaired to (ns)
-   * - synthesis
-     - 1.20
-     - optimistic
-     - 1.20
-   * - placement
-     - 0.50
-     - optimistic
-     - 0.50
-   * - clock tree
-     - 0.40
-     - optimistic
-     - 0.60
-   * - global route
-     - 0.60
-     - pessimistic
-     - 0.00
-
-Synthesis sees ideal clocks and no wires, and its flip-flops have no scan mux
-yet. The longest register-to-register wires, the model broadcast and the lane
-tree, take about 0.7 ns at the slow corner for 1.8 mm of Metal3. The scan mux
-costs each path about 0.18 ns at the slow corner, and the tree's skew between
-gated and free branches is a further 0.15 to 0.3 ns. Together these make
-about 1.2 ns, which is one sixth of the 7.142 ns period.
-
-Placement adds the wires and the scan flops, but still has ideal clocks. What
-remains is the skew (0.15 to 0.3 ns) and the difference between Steiner trees
-and routed wires, which are 10 to 15% longer and carry vias of 20 ohm. On a
-path with 2 ns of wire delay that is another 0.2 to 0.3 ns, so we take 0.5 ns.
-
-After the clock tree the clocks are real, but the wires are still estimated
-from placement, so about 0.4 ns is left. On IHP, setup has been seen to read
-about 0.6 ns worse at global route than after the tree, and better again once
-extracted. Repair at global route is slow, so the flow repairs at the clock
-tree stage to 0.6 ns of slack (``MARFIK_CTS_SETUP_MARGIN`` in
-``flow/config.mk``), and global route then only needs to reach zero.
-
-Global route reads pessimistic by up to that same 0.6 ns. With the rule-based
-layer values the gap should be smaller than it was with the platform's values,
-and the 14% of per-net capacitance that they leave out pulls the other way, so
-the first correlated run is expected to bring this margin down.
-
-The SRAM clock pins are to be clocked about 0.7 ns ahead of the registers
-around them. Before the tree exists every stage misses that offset, which
-helps the SRAM read paths and hurts the paths into the SRAMs. Those endpoints
-are judged at the clock tree stage and later, and are left out of the margins
-of synthesis and placement.
+At the slow corner the flow raises every capacitance of the table by 12%
+(``flow/layer_rc_corners.tcl``), because sign-off extracts its slow corner with
+that spread, and lowers it by 12% at the fast corner. The stage margins above
+are measured with the same estimate.
 
 Hold
 ----

@@ -20,7 +20,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/marfik_cpi/base
 FLOW_PLAN = $(abspath $(FLOW_WORK))/plan
 FLOW_LIBS = $(abspath $(FLOW_WORK))/libs
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
   NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_RTL))" MARFIK_PLAN=$(FLOW_PLAN) MARFIK_LIBS=$(FLOW_LIBS)
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit

@@ -14,12 +14,15 @@ ROOT = Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build/flow/results/ihp-sg13g2/marfik_cpi/base"
 SRAMS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"]
 CORNER = "slow_1p08V_125C"
+FAST_CELLS = "fast_1p32V_m40C"
+FAST_SRAMS = "fast_1p32V_m55C"
 WORST_SHARE = 0.01
 SESSION_SECONDS = 1800
 
-# Before the tree the SRAM clock pins are not yet ahead of their registers, so
-# the paths into and out of the SRAMs are judged from the clock tree on.
-WITHOUT_SRAM_PATHS = {"synthesis", "placement"}
+# The tree clocks the SRAM pins ahead of their registers. Before it is built,
+# the flow's constraints give those pins the same lead as an ideal latency, and
+# we do the same, so that the SRAM paths are judged at every stage.
+SRAM_CLOCK_LEAD_NS = float(os.environ.get("MARFIK_SRAM_CLOCK_LEAD", "0.7"))
 
 # Setup checks only. Until placement repair buffers it, the reset is one net to
 # every flop, so its recovery checks read hundreds of ns. The scan data inputs
@@ -27,18 +30,41 @@ WITHOUT_SRAM_PATHS = {"synthesis", "placement"}
 # the endpoints once the scan flops are in.
 SETUP_ROLES = {"setup", "output setup"}
 
+# The wires before routing are estimated as the flow does it, from its layer RC
+# set-up, which names a slow and a fast corner, so both are read. Every figure
+# is taken at the slow corner.
+WIRE_MODEL = [ROOT / "flow/layer_rc_corners.tcl", ROOT / "tech/layer_rc.tcl"]
 TEMPLATE = """\
 # @STAGE@: setup slack of every endpoint, mode func, slow corner
-foreach lib {@LIBS@} {
-  read_liberty $lib
+define_corners slow fast
+foreach lib {@SLOW_LIBS@} {
+  read_liberty -corner slow $lib
+}
+foreach lib {@FAST_LIBS@} {
+  read_liberty -corner fast $lib
 }
 read_db {@ODB@}
-source tech/layer_rc.tcl
+source flow/layer_rc_corners.tcl
 
 set ::clock_tree_built @BUILT@
 source constraints/marfik_cpi.func.sdc
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# SRAM clock lead before the tree
+if {!$::clock_tree_built} {
+  set sram_clocks [get_pins -quiet *.u_macro/A_CLK]
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr macros
+    }
+  }
+  if {[llength $sram_clocks] != $macros} {
+    error "[llength $sram_clocks] SRAM clock pins match *.u_macro/A_CLK, against $macros macros"
+  }
+  set_clock_latency [expr {-@LEAD@}] $sram_clocks
+}
 
 # clocks and wires of the stage, after the constraints as at sign-off
 @PARASITICS@
@@ -56,7 +82,7 @@ proc scan_data {pin} {
 }
 
 set table [open {@TABLE@} w]
-foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000000] {
+foreach end [sta::find_timing_paths -path_delay max -corner slow -group_path_count 10000000] {
   set pin [$end pin]
   set start [get_property $end startpoint]
   set slack [format %.6f [expr {[$end slack] * 1e9}]]
@@ -83,17 +109,18 @@ class CannotRun(Exception):
     pass
 
 
-def liberty_files():
+def liberty_files(cells_corner, srams_corner):
     try:
         stdcells = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
         srams = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
     except KeyError as missing:
         raise CannotRun(f"{missing.args[0]} is not set") from None
-    files = [stdcells / f"sg13g2_stdcell_{CORNER}.lib"] + [srams / f"{name}_{CORNER}.lib" for name in SRAMS]
+    files = [stdcells / f"sg13g2_stdcell_{cells_corner}.lib"] + [srams / f"{name}_{srams_corner}.lib"
+                                                                  for name in SRAMS]
     for path in files:
         if not path.is_file():
             raise CannotRun(f"no Liberty file {path}")
-    return files
+    return " ".join(map(str, files))
 
 
 def spef_divider(path):
@@ -115,7 +142,9 @@ def endpoint_slacks(name, odb, built, parasitics, inputs, folder, args):
     table = folder / f"{name}.tsv"
     script = TEMPLATE
     for key, value in {"@STAGE@": name, "@ODB@": str(odb), "@BUILT@": str(built), "@PARASITICS@": parasitics,
-                       "@TABLE@": str(table), "@LIBS@": " ".join(map(str, liberty_files()))}.items():
+                       "@TABLE@": str(table), "@LEAD@": f"{SRAM_CLOCK_LEAD_NS:g}",
+                       "@SLOW_LIBS@": liberty_files(CORNER, CORNER),
+                       "@FAST_LIBS@": liberty_files(FAST_CELLS, FAST_SRAMS)}.items():
         script = script.replace(key, value)
     tcl = folder / f"{name}.tcl"
     log = folder / f"{name}.log"
@@ -160,14 +189,14 @@ def endpoint_slacks(name, odb, built, parasitics, inputs, folder, args):
     return list(slacks.values())
 
 
-def statistic(slacks, without_sram):
-    """(endpoints, worst count, mean of the worst 1%, worst)"""
-    values = sorted(slack for slack, check, sram, scan in slacks
-                    if check in SETUP_ROLES and not scan and not (without_sram and sram))
-    if not values:
+def statistic(slacks):
+    """(endpoints, worst count, mean of the worst 1%, worst, SRAM paths among the worst 1%)"""
+    ends = sorted((slack, sram) for slack, check, sram, scan in slacks if check in SETUP_ROLES and not scan)
+    if not ends:
         raise CannotRun("no endpoint is left")
-    count = max(1, math.ceil(WORST_SHARE * len(values)))
-    return len(values), count, sum(values[:count]) / count, values[0]
+    count = max(1, math.ceil(WORST_SHARE * len(ends)))
+    worst = ends[:count]
+    return len(ends), count, sum(slack for slack, _ in worst) / count, ends[0][0], sum(sram for _, sram in worst)
 
 
 def read_margins(path):
@@ -209,6 +238,7 @@ def main():
     parser.add_argument("--margins", type=Path, default=ROOT / "tech/stage_margins.csv")
     parser.add_argument("--out", type=Path, default=ROOT / "build/corr/stage_slack")
     parser.add_argument("--output", type=Path, help="CSV of the table; default: stage_slack.csv in --out")
+    parser.add_argument("--run", help="name of the run, for the first line of the CSV")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--reuse", action="store_true", help="keep a table whose script and inputs are unchanged")
     args = parser.parse_args()
@@ -239,7 +269,7 @@ def main():
             if abs(worst - reported) > 0.005:
                 raise CannotRun(f"worst slack {worst:.3f} ns here, {reported:.3f} ns in {args.signoff_report}, "
                                 "so the two are not the same timing")
-        reference = {stage: statistic(signoff, stage in WITHOUT_SRAM_PATHS) for stage in STAGES}
+        reference = statistic(signoff)
     except (CannotRun, OSError) as error:
         problems.append(f"signoff: {error}")
 
@@ -249,13 +279,13 @@ def main():
         odb = args.results / database
         row = {"stage": stage, "database": database, "margin_ns": margins.get(stage, math.nan)}
         try:
-            slacks = endpoint_slacks(stage, odb, built, parasitics, [odb], args.out, args)
-            row["endpoints"], row["worst_count"], row["stage_ns"], row["stage_worst_ns"] = \
-                statistic(slacks, stage in WITHOUT_SRAM_PATHS)
+            slacks = endpoint_slacks(stage, odb, built, parasitics, [odb] + WIRE_MODEL, args.out, args)
+            row["endpoints"], row["worst_count"], row["stage_ns"], row["stage_worst_ns"], row["stage_sram"] = \
+                statistic(slacks)
         except (CannotRun, OSError) as error:
             problems.append(f"{stage}: {error}")
         if reference:
-            row["signoff_ns"], row["signoff_worst_ns"] = reference[stage][2], reference[stage][3]
+            row["signoff_ns"], row["signoff_worst_ns"], row["signoff_sram"] = reference[2:]
         if "stage_ns" in row and "signoff_ns" in row and stage in margins:
             row["difference_ns"] = row["stage_ns"] - row["signoff_ns"]
             row["verdict"] = "pass" if abs(row["difference_ns"]) <= margins[stage] else "FAIL"
@@ -264,22 +294,28 @@ def main():
         rows.append(row)
 
     print(f"Setup slack, mode func, {CORNER}: mean of the worst 1% of endpoints at each stage against sign-off "
-          f"({final_odb.name} with {final_spef.name}); paths into and out of the SRAMs are left out at "
-          f"{' and '.join(sorted(WITHOUT_SRAM_PATHS))}")
+          f"({final_odb.name} with {final_spef.name}); wires before routing as the flow estimates them, "
+          f"SRAM clock pins {SRAM_CLOCK_LEAD_NS:g} ns ahead before the tree")
     header = ["stage", "endpoints", "stage (ns)", "sign-off (ns)", "difference", "margin", "verdict",
-              "worst at stage", "worst at sign-off"]
+              "worst at stage", "worst at sign-off", "SRAM paths"]
     print(f"{header[0]:13s}{header[1]:>10s}{header[2]:>12s}{header[3]:>15s}{header[4]:>12s}{header[5]:>8s}  "
-          f"{header[6]:12s}{header[7]:>16s}{header[8]:>19s}")
+          f"{header[6]:12s}{header[7]:>16s}{header[8]:>19s}{header[9]:>12s}")
     for row in rows:
         endpoints = f"{row['endpoints']}" if "endpoints" in row else "-"
+        sram = f"{row.get('stage_sram', '-')}/{row.get('signoff_sram', '-')}"
         print(f"{row['stage']:13s}{endpoints:>10s}{figure(row, 'stage_ns', 12)}{figure(row, 'signoff_ns', 15)}"
               f"{figure(row, 'difference_ns', 12)}{figure(row, 'margin_ns', 8)}  {row['verdict']:12s}"
-              f"{figure(row, 'stage_worst_ns', 16)}{figure(row, 'signoff_worst_ns', 19)}")
+              f"{figure(row, 'stage_worst_ns', 16)}{figure(row, 'signoff_worst_ns', 19)}{sram:>12s}")
+    print("SRAM paths: endpoints among the worst 1% that start or end at an SRAM, at the stage and at sign-off")
 
     fields = ["stage", "database", "endpoints", "worst_count", "stage_ns", "signoff_ns", "difference_ns",
-              "margin_ns", "verdict", "stage_worst_ns", "signoff_worst_ns"]
+              "margin_ns", "verdict", "stage_worst_ns", "signoff_worst_ns", "stage_sram", "signoff_sram"]
     with open(args.output or args.out / "stage_slack.csv", "w", newline="") as stream:
-        stream.write(f"# mode func, {CORNER}; sign-off is {final_odb} with {final_spef}\n")
+        if args.run:
+            stream.write(f"# Generated by scripts/stage_slack.py on run {args.run}\n")
+        stream.write(f"# mode func, {CORNER}, wires before routing from flow/layer_rc_corners.tcl, "
+                     f"SRAM clock pins {SRAM_CLOCK_LEAD_NS:g} ns ahead before the tree; "
+                     f"sign-off is {final_odb} with {final_spef}\n")
         writer = csv.DictWriter(stream, fieldnames=fields, restval="")
         writer.writeheader()
         for row in rows:
