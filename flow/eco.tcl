@@ -117,17 +117,12 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
+# Access points for the new and moved pins first: without them the router
+# steps diagonally onto the SRAMs' off-grid pins, which detailed routing
+# refuses (DRT-1010).
+pin_access
 global_route -end_incremental
 
-# The incremental global route leaves its own segments on the rerouted nets,
-# with diagonal steps onto off-grid pins that detailed routing refuses
-# (DRT-1010), so only their guides are kept.
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts $report "cells resized [llength $resized], cells added [llength $added], nets rerouted [llength $touched]"
 foreach name $resized {
   puts $report "resized $name [dict get $masters_before $name] -> [[[$block findInst $name] getMaster] getName]"
