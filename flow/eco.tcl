@@ -71,18 +71,31 @@ repair_timing -setup -setup_margin $::env(MARFIK_ECO_SETUP_MARGIN) -sequence "si
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin $::env(MARFIK_ECO_HOLD_MARGIN) -allow_setup_violations
 
-# Only new and resized cells may move: the others are locked while the
-# placement is legalized.
+# Without a change the routed block is kept as it is.
 set resized {}
 set added {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     lappend added $name
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     lappend resized $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+}
+if {![llength $resized] && ![llength $added]} {
+  puts $report "no cell resized or added, routed block kept"
+  figures after
+  close $report
+  file copy -force $::env(MARFIK_ODB_IN) $::env(MARFIK_ODB_OUT)
+  exit
+}
+
+# Only new and resized cells may move: the others are locked while the
+# placement is legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name ni $resized && $name ni $added && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
