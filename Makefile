@@ -4,7 +4,7 @@ CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test cases check-cases bench function early signoff own-checks scan-shift four-state \
-  clock-tree correlate-rc correlate-slack lane-density tech-setup handoff clean
+  clock-tree correlate-rc correlate-slack lane-density tech-setup clean
 
 all: flow-final
 
@@ -98,22 +98,8 @@ lane-density: flow-final
 tech-setup:
 	python3 tech/setup.py
 
-# Hand-off views: GDS, abstract LEF, netlist, parasitics, constraints, and a
-# timing model a corner, each corner in a session of its own.
-HANDOFF = build/handoff
-handoff: flow-final
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  libs="$(FLOW_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FLOW_FAST_LIBS)"; \
-	  MARFIK_CORNER=$$corner MARFIK_LIBS="$$libs" MARFIK_ODB=$(FINAL_ODB) MARFIK_SPEF=$(FINAL_SPEF) \
-	  MARFIK_OUT=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
-	  || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_NETLIST) $(FINAL_SPEF) $(HANDOFF)/
-	cp constraints/marfik_cpi.func.sdc constraints/marfik_cpi.shift.sdc constraints/marfik_cpi.boundary.sdc \
-	  constraints/marfik_cpi.crossings.sdc $(HANDOFF)/
-
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include flow/handoff.mk
