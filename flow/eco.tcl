@@ -53,114 +53,129 @@ read_sdc $::env(MARFIK_SDC_IN)
 sta::set_recovery_removal_checks_enabled 1
 figures before
 
-# cells and nets before the repairs
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-# repairs, with sizing and buffering only
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(MARFIK_ECO_SLEW_MARGIN) -cap_margin $::env(MARFIK_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(MARFIK_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
-repair_timing -hold -hold_margin $::env(MARFIK_ECO_HOLD_MARGIN) -allow_setup_violations
-
-# Without a change the routed block is kept as it is.
-set resized {}
-set added {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    lappend added $name
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend resized $name
+# A round repairs, legalizes and routes again, then extracts the result. A
+# second round follows only if the first leaves a miss: the repair reads the
+# nets that it creates with wire-load models (EST-0027), so a routed result
+# can fall short of what the repair saw.
+set changed_rounds 0
+for {set round 1} {$round <= 2} {incr round} {
+  # cells and nets before the repairs
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-}
-if {![llength $resized] && ![llength $added]} {
-  puts $report "no cell resized or added, routed block kept"
-  figures after
-  close $report
-  file copy -force $::env(MARFIK_ODB_IN) $::env(MARFIK_ODB_OUT)
-  exit
-}
-
-# Only new and resized cells may move: the others are locked while the
-# placement is legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$name ni $resized && $name ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+  # repairs, with sizing and buffering only
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(MARFIK_ECO_SLEW_MARGIN) -cap_margin $::env(MARFIK_ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(MARFIK_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
+  repair_timing -hold -hold_margin $::env(MARFIK_ECO_HOLD_MARGIN) -allow_setup_violations
+
+  set resized {}
+  set added {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      lappend added $name
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend resized $name
+    }
   }
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      if {$inst_name in $resized || $inst_name in $added} {
-        set changed 1
-        break
+  if {![llength $resized] && ![llength $added]} {
+    puts $report "round $round: no cell resized or added"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    break
+  }
+
+  # Only new and resized cells may move: the others are locked while the
+  # placement is legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name ni $resized && $name ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set touched {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {$inst_name in $resized || $inst_name in $added} {
+          set changed 1
+          break
+        }
       }
     }
-  }
-  if {$changed} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend touched $name
     }
-    lappend touched $name
   }
-}
-# Access points for the new and moved pins first: without them the router
-# steps diagonally onto the SRAMs' off-grid pins, which detailed routing
-# refuses (DRT-1010).
-pin_access
-global_route -end_incremental
+  # Access points for the new and moved pins first: without them the router
+  # steps diagonally onto the SRAMs' off-grid pins, which detailed routing
+  # refuses (DRT-1010).
+  pin_access
+  global_route -end_incremental
 
-puts $report "cells resized [llength $resized], cells added [llength $added], nets rerouted [llength $touched]"
-foreach name $resized {
-  puts $report "resized $name [dict get $masters_before $name] -> [[[$block findInst $name] getMaster] getName]"
-}
-foreach name $added {
-  puts $report "added $name [[[$block findInst $name] getMaster] getName]"
-}
-flush $report
+  puts $report "round $round: cells resized [llength $resized], cells added [llength $added], nets rerouted [llength $touched]"
+  foreach name $resized {
+    puts $report "resized $name [dict get $masters_before $name] -> [[[$block findInst $name] getMaster] getName]"
+  }
+  foreach name $added {
+    puts $report "added $name [[[$block findInst $name] getMaster] getName]"
+  }
+  flush $report
 
-# routing, antennas and fillers
-detailed_route \
-  -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
-check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas
+  # routing, antennas and fillers
   detailed_route \
     -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
   check_antennas
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(MARFIK_ODB_OUT)
+  if {[ant::antenna_violation_count] > 0} {
+    repair_antennas
+    detailed_route \
+      -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
+    check_antennas
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 
-# after, on a fresh extraction
-extract $::env(MARFIK_SPEF_TMP)
-figures after
+  incr changed_rounds
+  extract $::env(MARFIK_SPEF_TMP)
+  figures "round $round"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
+      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+}
+
+# without a change the routed block is kept as it is
+if {$changed_rounds} {
+  write_db $::env(MARFIK_ODB_OUT)
+} else {
+  file copy -force $::env(MARFIK_ODB_IN) $::env(MARFIK_ODB_OUT)
+}
 close $report
