@@ -51,9 +51,12 @@ R16 come from a second reading of the plan.
      - A 170 um lane strip holds about 77,500 um2 after halos, less than a lane needs after scan and repair.
      - high
      - Lane regions are sized from the trial synthesis at about 70% local density.
-     - placement record in ``runs/`` with the density of each lane region and the congestion at global route
-       (open: the lane regions are not applied; runs G1 to G3 place the lanes without regions at 53% starting
-       utilization and route with no global-route overflow)
+     - Closed without regions. Runs G1 to G4 place the lanes without regions at 53% starting utilization, and
+       ``make lane-density`` measures each lane's cells on the placed database and the global-route usage over
+       them. In run G4 each lane's cells (112,700 to 123,500 um2,
+       with unnamed cells given to their neighbours' unit) spread over a box 53% to 55% full with all cells,
+       the 200 um strip along each bank's pin edge is 48% to 56% full, and global routing uses 87% to 89% of
+       Metal2 and 77% to 83% of Metal3 there (``runs/lane_density_g4.csv``). Global routing ends with no overflow, so the regions were not applied
    * - R6
      - The cell estimate left out most of the CORDIC and the estimator's multipliers.
      - medium
@@ -65,9 +68,9 @@ R16 come from a second reading of the plan.
      - medium
      - The SRAM clock pins are clocked about 0.7 ns ahead of the flops around them.
      - clock-tree record with the SRAM clock-pin arrivals against the register mean, and sign-off hold slack
-       at both corners: in run G3 the SRAM clock pins are 0.62 to 0.78 ns ahead of the register mean at the
-       clock tree (``4_sram_clock.rpt``), and hold passes in both modes at every corner
-       (``runs/routed_g2_g3.rst``)
+       at both corners: in run G4 the SRAM clock pins are 0.68 to 0.74 ns ahead of the register mean at the
+       clock tree (``4_sram_clock.rpt``), the flow's constraints give them that lead as an ideal latency before
+       the tree, and hold passes in both modes at every corner (``runs/closure.rst``)
    * - R8
      - An APB reset during a weight write that the core holds clears request, address and data together, and
        the core writes zeros into a weight word that a core reset keeps.
@@ -121,8 +124,10 @@ R16 come from a second reading of the plan.
      - medium
      - The wrapper's enable register is cleared asynchronously, not synchronously, so it is low before the
        macro's next sampling edge and the mixed address is never used.
-     - ``test=reset_weights``; the race itself is not visible in RTL simulation, and sign-off's recovery and
-       removal checks time the enable register's reset
+     - ``test=reset_weights``; the race itself is not visible in RTL simulation. Sign-off's recovery and
+       removal checks time the enable register's reset, and ``scripts/reset_checks.tcl`` reports them on the
+       signed-off layout: in run G4 the weight SRAM's enable register has
+       +3.113 ns of recovery and +3.099 ns of removal slack at the slow corner, +5.440 and +1.157 ns at the fast
    * - R15
      - A core reset from 4 to 14 ns between two APB edges is never sampled by the APB domain, the core ignores
        the still-high request, and ``apb_pready`` stays low for ever.

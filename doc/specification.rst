@@ -328,6 +328,14 @@ edges nothing is shut in behind them.
 Every SRAM has a 10 um keep-out, 8 um on its pin edge. Signals are routed on Metal2 to Metal5, with Metal1
 left inside the cells.
 
+Each driven SRAM input has its own ``sg13g2_buf_2`` in the first row outside the keep-out, at the pin, and
+the wrapper register behind it stands two rows further out with its load-enable cell, at the mean of its
+pins (``flow/sram_inputs.tcl``, after global placement). Synthesis merges equal write and mask registers, so
+one register can feed data pins 250 um apart or twenty mask pins, and the buffers keep every wire into a
+macro short. In run G3, without them, lane 1's write data ran 325 um side by side along the pin edge, each
+wire coupled to its neighbours over its whole length, and 18 data inputs missed the slew limit at the slow
+corner. The flow reads the SRAMs' slow views with a 0.35 ns input transition limit for the same reason.
+
 Power grid
 ----------
 
@@ -358,7 +366,10 @@ The SRAM clock pins are taken off the clock net before the tree is built and con
 net whose arrival lies about 0.7 ns before the mean arrival at the registers (``flow/cts_pre.tcl`` and
 ``flow/cts_post.tcl``), as the SRAM timing above requires. The hook-up measures the best four nets within
 1.2 mm of each macro, keeps the one closest to the target, and puts one SRAM on a net. The port constraints
-are read again after the tree, so that the port budgets count from the mean register arrival.
+are read again after the tree, so that the port budgets count from the mean register arrival. Before the
+tree is built, the flow's constraints give the SRAM clock pins an ideal latency of -0.7 ns, so that placement
+repair sees the SRAM paths as the tree will clock them. In run G4 the six SRAM clock pins arrive 0.68 to
+0.74 ns ahead of the register mean of 2.64 ns at the slow corner after the tree (``4_sram_clock.rpt``).
 
 RTL freeze
 ----------
