@@ -15,14 +15,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
+set eco_dir [file dirname [file normalize [info script]]]
 set report [open $::env(MARFIK_REPORT) w]
 
-# Extraction at typical, then the capacitance spread that sign-off gives its
-# slow and fast corners (C_UNIT 1.12 and 0.88 PF in its parasitics).
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(MARFIK_RCX_RULES)
-  write_spef $spef
+# A database is extracted in a session of its own, because extract_parasitics
+# drops the router's patches from the database that it reads: run G4's ECO
+# wrote its result after an extraction, and sign-off found 17,585 Metal2
+# min-area misses. The capacitance spread that sign-off gives its slow and
+# fast corners (C_UNIT 1.12 and 0.88 PF in its parasitics) is applied here.
+proc extract {odb spef} {
+  set ::env(MARFIK_EXTRACT_ODB) $odb
+  set ::env(MARFIK_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
   set file [open $spef]
   set text [read $file]
   close $file
@@ -47,7 +52,7 @@ proc figures {label} {
 }
 
 # before
-extract $::env(MARFIK_SPEF_TMP)
+extract $::env(MARFIK_ODB_IN) $::env(MARFIK_SPEF_TMP)
 set ::clock_tree_built 1
 read_sdc $::env(MARFIK_SDC_IN)
 sta::set_recovery_removal_checks_enabled 1
@@ -152,19 +157,25 @@ for {set round 1} {$round <= 2} {incr round} {
   # routing, antennas and fillers
   detailed_route \
     -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
+  # Antenna repair until the check finds nothing, as one repair left two nets
+  # over the ratio in run G4.
   check_antennas
-  if {[ant::antenna_violation_count] > 0} {
+  for {set repair 1} {$repair <= 3 && [ant::antenna_violation_count] > 0} {incr repair} {
     repair_antennas
     detailed_route \
       -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
     check_antennas
+  }
+  if {[ant::antenna_violation_count] > 0} {
+    error "ECO: [ant::antenna_violation_count] antenna violations left after three repairs"
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
 
   incr changed_rounds
-  extract $::env(MARFIK_SPEF_TMP)
+  write_db $::env(MARFIK_ODB_OUT)
+  extract $::env(MARFIK_ODB_OUT) $::env(MARFIK_SPEF_TMP)
   figures "round $round"
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
       [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
@@ -173,9 +184,7 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # without a change the routed block is kept as it is
-if {$changed_rounds} {
-  write_db $::env(MARFIK_ODB_OUT)
-} else {
+if {!$changed_rounds} {
   file copy -force $::env(MARFIK_ODB_IN) $::env(MARFIK_ODB_OUT)
 }
 close $report
