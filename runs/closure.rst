@@ -168,3 +168,11 @@ clock gate's ``SCE`` (551.3). The ECO stage repairs antennas once a round: in ro
 (``[INFO ANT-0002] Found 2 net violations`` in ``5_4_eco.log``), which the stage let pass. The next run needs
 repair rounds until the check finds none, and a stage that fails when some remain. The class stays in
 ``signoff/pending``. The flow's own antenna repair before the ECO had passed sign-off in runs G1 to G3.
+
+The router's checks at sign-off failed too: 17,585 Metal2, 1,519 Metal3 and 332 Metal4 min-area misses, 13
+spacing misses and one non-sufficient-metal miss on ``result_data[51]``. Sign-off notes that no wire of the
+database has a patch, and that ``extract_parasitics`` drops them. The ECO stage extracted its routed result in
+the same session and wrote the database after that extraction, so every patch that the router had added was
+lost. The stage now extracts each database in an OpenROAD session of its own (``flow/eco_extract.tcl``) and
+writes its result before that. The extraction session was tried on G4's final database, but the changed stage
+has not yet run on a routed block.

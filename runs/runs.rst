@@ -111,6 +111,34 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 0 (router), DRC pass
      - 2359 x 1179 um, 63.9%
+   * - E1
+     - G3's routed database (flow ``569add9``)
+     - ECO trial, stopped in detailed routing
+     - -0.076 before, repair saw +0.161
+     -
+     - +0.021 before
+     -
+     - ``DRT-1010`` twice, then stopped by hand
+     -
+   * - G4a
+     - ``8a88d81`` (flow ``cfb0040``)
+     - ECO round, stopped before sign-off
+     - -0.384 routed, -0.061 after the ECO
+     -
+     - +0.029, +0.024 after the ECO
+     - 0
+     - 0 (router)
+     -
+   * - G4
+     - ``8a88d81`` (flow ``c583fff``)
+     - GDS, full sign-off (``make signoff``), fail
+     - -0.259
+     - -0.697
+     - +0.018
+     - 0
+     - 19,450 (router's rules at sign-off), DRC 81,291, antenna 2
+     - 2359 x 1179 um, 64.4%
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3). ``signoff.csv`` holds the figures of G3's sign-off, written by ``signoff run --record``.
+(G2 and G3), ``closure.rst`` (E1, G4a and G4). ``signoff.csv`` holds the figures of G4's sign-off, written by
+``signoff run --record`` from ``make signoff``.

@@ -1,0 +1,577 @@
+Marfik-CPI integration notes
+============================
+
+``marfik_cpi`` is one hard block on IHP SG13G2, placed once for each demodulated carrier. Pilot symbols
+come in on its west edge from the matched filter, which abuts it, and coefficient and block-sum records
+leave on its east edge for the frame demodulator across a channel. An APB3 port on its own clock reaches
+the registers and the two loadable SRAMs from the north edge, where the clock, reset and scan pins are too.
+What is seen at the ports and registers is in the interface specification. These notes cover what the chip
+team needs to place, power, clock, constrain and test the block.
+
+Every figure here is from run G4, the release run, and each table that holds one says so. Its sign-off
+verdict and what no check judged are given under Not judged. Limits that come from the specification are
+called the specification's.
+
+Outline and pins
+----------------
+
+The block is placed in R0, so that the pilot port faces west and the result port east as the
+specification requires.
+
+.. list-table:: Outline, run G4
+   :header-rows: 1
+
+   * - item
+     - run G4
+   * - outline
+     - 2358.72 x 1179.36 um (2.782 mm2), origin at the lower left corner
+   * - core, where the rows lie
+     - x 10.08 to 2348.64 um, y 7.56 to 1171.80 um
+   * - contents
+     - 87,454 standard cells (8,265 of them flops) and six SRAM macros of 0.427 mm2
+   * - utilization
+     - 53.5% at the floorplan, 64.4% after routing
+
+.. list-table:: Signal pins, run G4
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span along the edge (um)
+     - pins
+   * - west
+     - Metal3
+     - y 530.36 to 638.92
+     - 39, the pilot port
+   * - east
+     - Metal3
+     - y 439.64 to 739.72
+     - 108, the result port
+   * - north
+     - Metal2
+     - x 1253.18 to 1533.70
+     - 103, APB, scan, ``core_clk`` (x 1445.28) and ``core_rst_n``
+   * - south
+     -
+     -
+     - none
+
+Every signal pin is a 0.20 by 0.72 um rectangle on the outline. The order of the pins within an edge is
+chosen by the pin placer and can change between runs, so the top must route to the abstract of the release
+run and not to these coordinates.
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so nothing of the chip is
+routed across the block. In run G4 the obstruction leaves open a strip 6.93 um deep along the south edge,
+where the block has no shapes. Inside the block every SRAM has a keep-out of 10 um (8 um on its pin edge), and
+these keep-outs need nothing from the chip. Every driven SRAM input has its own ``sg13g2_buf_2`` in the first
+row outside the keep-out, at the pin, and the register behind it stands two rows further out (656 pin buffers
+in run G4). The west, east and north edges need a routing channel outside the outline for their 250 pins. No
+chip-level halo was assumed in the block's timing, but the port loads below only hold if the top's first cell
+sits near each pin.
+
+Power grid and IR drop
+----------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.20 V nominal (1.08 V at the slow corner and 1.32 V at
+the fast). The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` inside the block and ``VSS!`` to
+``VSS``, so the arrays cannot be supplied apart from the logic. The Metal1 rails are strapped by vertical
+TopMetal1 and horizontal TopMetal2 stripes, and Metal5 stripes at a 15 um pitch join the SRAMs' Metal4
+supply pins to TopMetal1. The horizontal TopMetal2 stripes are the block's supply pins.
+
+.. list-table:: Supply pins, run G4
+   :header-rows: 1
+
+   * - item
+     - ``VDD``
+     - ``VSS``
+   * - layer
+     - TopMetal2
+     - TopMetal2
+   * - straps
+     - 15
+     - 16
+   * - width and pitch
+     - 2.2 um every 75.6 um
+     - 2.2 um every 75.6 um
+   * - strap centres
+     - y 58.96 to 1117.36 um
+     - y 21.16 to 1155.16 um
+   * - strap ends
+     - x 10.08 and 2348.64 um
+     - x 10.08 and 2348.64 um
+   * - feed points in sign-off
+     - 30, at both ends of every strap
+     - 32, at both ends of every strap
+
+The chip's TopMetal2 grid must join every strap at both its west and its east end, on the strap's own net,
+height and width, because the sign-off fed each strap at both ends. A strap fed from one end only drops up
+to four times as much along its own length (a uniformly loaded strap drops I R / 2 at its far end, against
+I R / 8 in its middle when fed at both). The straps alternate between ``VDD`` and ``VSS`` every 37.8 um, so
+it helps to place the block with these heights on the chip's own TopMetal2 pitch.
+
+Note that in run G4 the abstract's TopMetal2 obstruction also covers the 10.08 um between each strap end and
+the outline. A chip router will report the join there as a violation, so the join is drawn by the chip's
+grid script and checked by DRC and LVS on the merged layout.
+
+The specification's limit of 3% per rail covers the whole path from the chip's supply to every cell, so the
+block's drop and the chip grid's drop add. The block's own share was analysed statically at 1.20 V with the
+workload power of 101.5 mW (see Power) and ideal supplies at the feed points.
+
+.. list-table:: Static IR drop, run G4
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - share of 1.20 V
+     - left to the chip grid of the 36 mV (3%)
+     - worst point
+   * - ``VDD``
+     - 8.38 mV
+     - 0.70%
+     - 27.6 mV (2.30%)
+     - x 1239, y 110 um
+   * - ``VSS``
+     - 7.88 mV
+     - 0.66%
+     - 28.1 mV (2.34%)
+     - x 1181, y 446 um
+
+The worst ``VSS`` point lies in the middle of the block, as expected with both ends fed. The worst ``VDD``
+point lies near the south edge, between lane 1's bank and the phase SRAM, at a clock buffer. The block draws
+about 85 mA at 1.20 V (run G4), so about 2.8 mA enters at each ``VDD`` feed point on average. The largest
+current in one segment of the block's grid is 3.89 mA on ``VDD`` and 3.31 mA on ``VSS`` (run G4).
+
+Clocks
+------
+
+Both clocks enter on the north edge and are buffered inside the block at a fanout of at most 8. ``core_clk``
+drives 8,174 registers, 24 clock gates (the lanes, the lane tree, the CORDIC and the estimator) and the six
+SRAM clock pins. ``apb_pclk`` drives 91 registers through no gate. The two clocks are asynchronous. Only the
+APB handshake and the core-reset status cross between them through two-stage synchronizers, and the APB
+access and response words are held still while the other side takes them.
+
+Insertion delay below is the mean arrival at the clock's registers, counted from the block's clock pin, and
+skew is the spread from the earliest to the latest register. The last column is the largest distance of a
+register behind a port from that mean, which the port budgets already include.
+
+.. list-table:: Clock insertion delay and skew, run G4
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ns)
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+     - port registers from the mean (ns)
+   * - ``core_clk``
+     - slow, 1.08 V, 125 C
+     - 2.611
+     - 2.441
+     - 2.811
+     - 0.370
+     - 0.145
+   * - ``core_clk``
+     - typical, 1.20 V, 25 C
+     - 1.659
+     - 1.548
+     - 1.819
+     - 0.271
+     - 0.105
+   * - ``core_clk``
+     - fast, 1.32 V, -40 C
+     - 1.135
+     - 1.041
+     - 1.278
+     - 0.237
+     - 0.093
+   * - ``apb_pclk``
+     - slow, 1.08 V, 125 C
+     - 0.436
+     - 0.431
+     - 0.440
+     - 0.009
+     - 0.005
+   * - ``apb_pclk``
+     - typical, 1.20 V, 25 C
+     - 0.277
+     - 0.271
+     - 0.281
+     - 0.010
+     - 0.006
+   * - ``apb_pclk``
+     - fast, 1.32 V, -40 C
+     - 0.188
+     - 0.183
+     - 0.193
+     - 0.010
+     - 0.006
+
+Every figure of the table was read from run G4's routed database as signed off, with the sign-off's
+extraction and constraints at each corner and no derates, so the insertion delay is the mean arrival that
+the sign-off measures. The clock slew at the register pins is at most 42.8 ps at the typical
+corner (run G4), against the specification's 150 ps. In run G4's slow Liberty model ``core_clk`` presents
+0.179 pF at its pin and ``apb_pclk`` 0.027 pF. The block was timed with every input, clocks included,
+driven by an ``sg13g2_buf_4`` with an ideal input edge.
+
+The SRAM clock pins hang on earlier nets of the ``core_clk`` tree, so that the macros are clocked ahead of
+the flops around them. The lead gives the macros' data and mask inputs their hold time (about 1.1 ns at the
+slow corner) and gives the read path the same time. It needs nothing from the top, and sign-off checks setup
+and hold at the macro pins at every corner. The tree was built for a lead of 0.7 ns on estimated wires (0.68
+to 0.74 ns in run G4's clock-tree report). Because the lead is a delay, it shrinks with the rest of the tree
+at the fast corner.
+
+.. list-table:: SRAM clock lead, run G4
+   :header-rows: 1
+
+   * - corner
+     - SRAM clock pins (ns)
+     - register mean (ns)
+     - lead (ns)
+   * - slow
+     - 1.737 to 1.798
+     - 2.611
+     - 0.81 to 0.87
+   * - typical
+     - 1.092 to 1.140
+     - 1.659
+     - 0.52 to 0.57
+   * - fast
+     - 0.744 to 0.788
+     - 1.135
+     - 0.35 to 0.39
+
+Port budgets
+------------
+
+These are the specification's budgets for the functional mode. They hold at every corner. The block was
+closed with 0.21 ns of setup uncertainty, 50 ps of hold uncertainty and 5% derates, all of them its own.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - outside the block, at most
+     - outside the block, at least
+     - assumed at the pin
+   * - ``pilot_valid``, ``pilot_start``, ``pilot_gap``, ``pilot_i``, ``pilot_q`` (in)
+     - west
+     - ``core_clk``
+     - 2.9 ns
+     - 0
+     - driven by ``sg13g2_buf_4``
+   * - ``pilot_ready`` (out)
+     - west
+     - ``core_clk``
+     - 2.9 ns
+     - 0
+     - 10 fF
+   * - ``result_ready`` (in)
+     - east
+     - ``core_clk``
+     - 3.6 ns
+     - 0
+     - driven by ``sg13g2_buf_4``
+   * - ``result_valid``, ``result_kind``, ``result_block``, ``result_data`` (out)
+     - east
+     - ``core_clk``
+     - 3.6 ns
+     - 0
+     - 30 fF
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` (in)
+     - north
+     - ``apb_pclk``
+     - 9.0 ns
+     - 0
+     - driven by ``sg13g2_buf_4``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
+     - north
+     - ``apb_pclk``
+     - 9.0 ns
+     - 0
+     - 10 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - north
+     - ``core_clk``
+     - 3.571 ns
+     - 0
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - north
+     - ``apb_pclk``
+     - 10.0 ns
+     - 0
+     - ``sg13g2_buf_4``, 10 fF
+   * - ``scan_en``, ``scan_mode``
+     - north
+     -
+     - held at 0
+     -
+     - driven by ``sg13g2_buf_4``
+
+In the shift mode every port has 10 ns of the 40 ns period outside the block, and at least 0. The resets are
+covered under Resets.
+
+Every budget counts from the clock edge as it reaches the block's registers on average, that is the
+insertion delay in the clock table, and not from the edge at the block's clock pin. For an input, the top's
+launching register, its clock-to-output and its wires must bring the signal to the pin at most the budget
+after that reference edge, and must not change it before the reference edge. For an output, the block
+presents the new value at the pin by the period less the budget after the reference edge, and changes it no
+earlier than the reference edge. A capturing register at the top that is clocked later than the reference
+needs that much delay on its path for hold. Outputs must see no more than the load in the table, wire
+included, and inputs must be driven at least as hard as an ``sg13g2_buf_4``.
+
+For example, if the matched filter's last register is clocked at the block's reference edge, its
+clock-to-output and the wire to the west edge may take 2.9 ns at the slow corner. The block keeps the other
+4.03 ns (7.142 - 2.9 - 0.21 ns) for its path to the port register.
+
+The top should therefore clock the registers next to the block at the block's insertion delay after its
+``core_clk`` pin, that is about 2.61 ns later than the pin at the slow corner, 1.66 ns at the typical and
+1.14 ns at the fast (run G4). The Liberty models carry this as the minimum and maximum clock tree path of
+each clock. A top that treats the block's clock pin as an ordinary sink sees large hold requirements at the
+inputs. For example, run G4's slow model asks for 1.23 ns of hold on ``pilot_valid`` after ``core_clk`` at
+the pin.
+
+Resets
+------
+
+Each domain has an active-low reset that is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. The top may assert and release either reset at any time. Inside the block
+each reset is bounded by one period of its own clock and has no port budget, so the top only has to deliver
+a clean level. The release needs the domain's clock to run.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - synchronized on
+     - first transfer after the release
+     - in test mode (``scan_mode`` = 1)
+   * - ``core_rst_n``
+     - ``core_clk``
+     - ``pilot_ready`` rises at the third ``core_clk`` edge after ``core_rst_n`` rises
+     - passed straight to the registers
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - the bridge leaves reset at the second ``apb_pclk`` edge and starts no access before the sixth
+     - passed straight to the registers
+
+No port accepts a transfer while the logic behind it is in reset. A reset of one domain alone has the
+following effect at the ports.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - port
+     - ``core_rst_n`` alone
+     - ``apb_presetn`` alone
+   * - pilot
+     - ``pilot_ready`` is low during the reset
+     - unaffected
+   * - result
+     - ``result_valid`` is low during the reset and the queue is cleared. A record on offer when the reset
+       arrives is withdrawn without a transfer.
+     - unaffected
+   * - APB
+     - Every access during the reset ends with ``apb_pslverr`` and has no effect, and so does an access that
+       was waiting when it came. After the reset an access is served normally once the core has seen the
+       request low.
+     - ``apb_pready`` is low during the reset. An access that the core had copied but not served is dropped,
+       and one it had served is not repeated.
+   * - state
+     - History, model, registers and counters are cleared. The weight SRAM keeps its contents, except a word
+       being written in the cycle of the reset.
+     - The core runs on and keeps every register.
+
+The frame demodulator must therefore accept ``result_valid`` falling at a core reset. Software should read the
+weights back after a core reset, since the response of a weight write around it does not tell whether the
+write landed. Outside a core reset, an APB access completes only while ``core_clk`` runs, because every
+register is served in the core domain. The interface specification (Resets) gives the full behaviour.
+
+Scan
+----
+
+Scan is full, and no chain crosses between the clock domains.
+
+.. list-table:: Scan, run G4
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 8, chains 0 to 6 on ``core_clk`` and chain 7 on ``apb_pclk``
+   * - chain lengths (run G4)
+     - 1,168 flops on chains 0 to 5, 1,166 on chain 6 and 91 on chain 7, 8,265 in all
+   * - ``scan_en``
+     - 1 to shift, when every scan flop takes its chain input. 0 in functional operation.
+   * - ``scan_mode``
+     - 1 throughout test. 0 in functional operation.
+   * - shift rate
+     - 25 MHz (40 ns) on both clocks
+   * - one chain load (run G4)
+     - 1,168 shift cycles, 46.7 us at 25 MHz
+   * - resets while shifting
+     - held high
+   * - check of run G4
+     - every chain shifts a pattern through on the final netlist (``make scan-shift``), and a chain cut at
+       flop 584 of chain 3 fails
+
+With ``scan_mode`` at 1 the clock gates are open, because each is an ``sg13g2_slgcp_1`` latch-based gate
+with ``scan_mode`` on its test enable. The reset synchronizers then pass their ports straight through, so the
+tester drives both resets directly during capture. The SRAMs are disabled whenever ``scan_mode`` is 1, so
+their outputs keep whatever they last read, and the registers that capture them must be masked as unknown.
+
+Power
+-----
+
+.. list-table:: Workload power at the typical corner, run G4
+   :header-rows: 1
+
+   * - figure
+     - run G4
+   * - total
+     - 101.5 mW
+   * - internal, switching, leakage
+     - 79.3 mW, 22.2 mW, 0.02 mW
+   * - clock network
+     - 46.2 mW
+   * - registers
+     - 37.0 mW
+   * - combinational logic
+     - 9.5 mW
+   * - SRAM macros
+     - 8.9 mW
+   * - supply current at 1.20 V
+     - 85 mA
+
+The figure is for the typical corner (1.20 V, 25 C) with the typical extraction. Its activity comes from the
+testbench's workload run (``test=workload``, seed 1) over 856 us, about 119,900 ``core_clk`` cycles in run
+G4's sign-off. That run offers 140 blocks of 36 symbols back to back at a block period of 760 core cycles, the
+shortest period that the interface specification guarantees never to stall, after 518 configuration writes
+over APB, and takes the 420 records. The activity was annotated on every pin of the routed netlist. It comes
+from a simulation without cell delays, so glitch power is left out. A longer block period should give less,
+since the gated units then idle for longer.
+
+SRAM BIST and delay pins
+------------------------
+
+The SRAM wrappers tie the macros' test and delay pins, so nothing of them reaches the block's ports.
+
+.. list-table:: SRAM pins tied in every wrapper
+   :header-rows: 1
+
+   * - macro pin
+     - tied to
+     - reason
+   * - ``A_DLY``
+     - 1
+     - the recommended setting in the SRAM datasheet (Macro Interface Signal List)
+   * - ``A_BIST_EN``
+     - 0
+     - the BIST path is not used
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+     - the BIST path is not used
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+     - the BIST path is not used
+   * - ``A_MEN``
+     - the wrapper's enable, forced low while ``scan_mode`` is 1
+     - the macros take no access in test
+
+No memory BIST reaches the macros from the chip. The weight and phase SRAMs can be written and read back
+over APB while no block sequence runs, so software can test those two. The four pilot-store banks cannot be
+reached from APB, and only their parity errors are counted (ERR_PARITY).
+
+Hand-off views
+--------------
+
+Every view is made from the same routed database, and the SPEF views are the sign-off's own extraction. The
+kit's extraction rules are nominal only, so the slow and fast parasitics are the nominal extraction with its
+capacitance scaled by 1.12 and 0.88. Each Liberty model is written in a session of its own, because with both corners loaded the fast model
+took the slow clock-to-output and would hide hold misses at the top. In run G4, ``result_valid`` at the
+smallest load has a clock-to-output of 3.14 ns in the slow model and 1.37 ns in the fast one.
+
+.. list-table:: Hand-off views and where they hold
+   :header-rows: 1
+
+   * - view
+     - valid at
+     - use at the top
+   * - GDS
+     - every corner
+     - merged into the chip's layout. It contains the kit's SRAM layouts and no metal fill.
+   * - abstract LEF
+     - every corner
+     - placement and routing, with the outline, pins and obstructions described above
+   * - netlist without physical cells
+     - every corner
+     - simulation, equivalence, and timing with the SPEF
+   * - netlist with physical cells (fill cells and antenna diodes)
+     - every corner
+     - LVS and supply connections
+   * - SPEF, slow
+     - slow, 1.08 V, 125 C
+     - setup, with the slow cell libraries
+   * - SPEF, typical
+     - typical, 1.20 V, 25 C
+     - power and IR drop
+   * - SPEF, fast
+     - fast, 1.32 V, -40 C
+     - hold, with the fast cell libraries
+   * - Liberty model, slow
+     - slow, 1.08 V, 125 C, functional mode only
+     - setup at the top
+   * - Liberty model, fast
+     - fast, 1.32 V, -40 C (the SRAMs' fast views are at -55 C), functional mode only
+     - hold at the top
+   * - SDC, ``func`` and ``shift``, stand-alone
+     - its own mode, every corner
+     - timing the block alone from its netlist and SPEF. The mean-arrival reference of the port budgets is
+       resolved into numbers.
+   * - resolved mean-arrival reference, per mode and corner
+     - its own mode, with the reference pin chosen at the slow corner
+     - The stand-alone SDCs keep ``-reference_pin`` on one leaf register clock pin and record the resolved
+       mean arrival in ``marfik_cpi.func.arrival.csv`` and ``marfik_cpi.shift.arrival.csv``. In run G4 the
+       ``core_clk`` mean is 2.6113 ns, with the reference pin
+       ``g_lane[3].u_lane.u_phase_acc.block_phase[12]$_DFF_PN0_/CLK`` at 2.6112 ns, and the ``apb_pclk``
+       mean 0.4360 ns, in both modes. At the fast corner the reference pin need not sit at the mean. In run
+       G3 its pin arrived 13.8 ps after the ``core_clk`` mean there, so that SDC was about 14 ps optimistic on
+       input hold at the fast corner.
+   * - view check tolerance
+     - the slow and fast Liberty models
+     - ``make check-views`` fails when a model arc lies more than 2 ps from static timing of the routed
+       block on a setup or hold arc, or more than 15 ps on a clock-to-output arc. On run G4 the worst
+       differences were 0.0 ps on setup and hold and -11.4 ps (slow) and -7.6 ps (fast) on clock-to-output.
+
+The Liberty models carry neither the block's derates nor its uncertainty. With the block's 5% derates, the
+hold requirement at an input is up to about 185 ps larger than the model's at the slow corner and 79 ps at
+the fast one (run G4, ``pilot_gap[4]``). Each model also carries only the late clock-to-output arc of an
+output, and with the derates the earliest change comes up to about 208 ps (slow) and 88 ps (fast) before it
+(run G4, ``pilot_ready``). The top must allow for both. The models have no arc at ``apb_paddr[1:0]``, which
+reach no register in the block.
+
+The Liberty models carry timing only, so the top's power analysis takes the block's own figure or its netlist
+with the typical SPEF. There is no typical Liberty model and no model of the shift mode. Timing in the shift
+mode at the top uses the netlist, the SPEF and the ``shift`` constraints. For run G4 every view was written
+by ``make handoff`` from the signed-off database and extraction, and ``make check-views`` found no arc of
+either model outside its tolerance.
+
+Not judged
+----------
+
+Run G4 is not signed off. Its sign-off fails on setup at the slow corner (-0.259 ns on 3 endpoints), on the
+router's rules (19,450 misses) and DRC (81,291, nearly all minimum area on Metal2 to Metal4, from routing
+patches that the ECO stage lost), and on the antenna ratio of 2 nets. The layout of this release must
+therefore not be taped out. The following were judged by no check on run G4:
+
+- metal density, and the block's GDS contains no fill
+- the inside of the kit's SRAM macros, which DRC and LVS take as black boxes
+- the join of the chip's grid to the TopMetal2 straps, since the IR analysis puts ideal supplies at the strap
+  ends, and dynamic IR drop and electromigration
+- scan capture, since no capture mode is constrained and no test patterns or fault coverage were made
+- the scan path in equivalence, which compares only with ``scan_en`` and ``scan_mode`` at 0, and clock-domain
+  crossings in the shift mode
+- power at the slow and fast corners, for other workloads, and glitch power
