@@ -127,6 +127,51 @@ routed with G2's clock-tree step, and it was never signed off. G1's databases
 are gone too, so its figures are those of its run record (Routed runs G0 and
 G1), measured the earlier way.
 
+Release run G4
+--------------
+
+The margins above were fixed from G3 before run G4 was built, and G4 was judged against them unchanged. G4
+adds the pin-edge SRAM buffers and the SRAM clock lead before the tree, and its sign-off reads -0.259 ns
+(``runs/stage_slack_g4.csv``, ``make correlate-slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G3 difference (ns)
+     - G4 stage (ns)
+     - G4 sign-off (ns)
+     - G4 difference (ns)
+     - Margin (ns)
+   * - synthesis
+     - -0.648
+     - -0.245
+     - 0.438
+     - -0.683
+     - 0.85
+   * - placement
+     - -0.281
+     - 0.050
+     - 0.438
+     - -0.388
+     - 0.50
+   * - clock tree
+     - +0.157
+     - 0.587
+     - 0.438
+     - +0.150
+     - 0.40
+   * - global route
+     - -0.370
+     - 0.155
+     - 0.438
+     - -0.283
+     - 0.60
+
+Every stage lies within its margin, and the spread between the two runs is at most 0.11 ns (placement),
+inside the 0.20 ns allowance. No SRAM path is among the worst 1% at any stage of G4. Note that G4's
+sign-off layout is the one after the ECO stage, so its sign-off mean includes the ECO's repairs.
+
 Margins
 -------
 

@@ -1,0 +1,122 @@
+Release 1.0
+===========
+
+Release 1.0 of ``marfik_cpi`` is run G4, built on a clean checkout with ``build/`` linked to an empty cache
+folder. The flow ran at 10 threads (``FLOW_THREADS=10``) and the sign-off at 12 cores
+(``SIGNOFF_CORES=12``).
+
+The flow up to detailed routing ran first, as ``make flow-route`` at commit ``8a88d81``. The ECO stage was
+then changed twice (``569add9`` to ``c583fff``), and ``make signoff`` ran at ``c583fff`` in the same checkout
+and folder. No input of the stages up to detailed routing changed between the two commits, so their content
+hashes held and ``make signoff`` started at the ECO stage. A first ``make signoff`` at ``cfb0040`` was
+stopped in its final stage once its ECO had left -0.061 ns (G4a in ``closure.rst``).
+
+.. list-table:: Stages of run G4, wall time
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis (Yosys, ``1_2_yosys``)
+     - 2 min 21 s
+     - 154,842 cells
+   * - floorplan, grid and macros
+     - 41 s
+     -
+   * - global placement (with scan stitching and pins)
+     - 12 min 35 s
+     -
+   * - SRAM inputs, placement repair and detailed placement
+     - 1 min 46 s
+     - 656 pin buffers, 748 cells moved, 19 repair buffers
+   * - clock tree
+     - 6 min 6 s
+     - SRAM clock pins 0.68 to 0.74 ns ahead of the register mean
+   * - global route with repair
+     - 7 min 18 s
+     - no overflow, +0.008 ns after repair
+   * - detailed route with antenna repair, fillers
+     - 63 min 26 s
+     - no router violation
+   * - ECO stage, two rounds
+     - 100 min
+     - -0.384 ns before, +0.280 after round 1, -0.259 after round 2
+   * - metal fill, extraction, GDS
+     - 7 min
+     -
+   * - ``signoff run --record``
+     - 76 min (DRC 4,550 s)
+     - ``SIGNOFF FAIL``, 24 passed
+   * - own checks
+     - 18 min
+     - all pass, and all fail on their spoiled inputs
+   * - ``make handoff``, ``make check-views``
+     - 5 min 6 s, 1 min 45 s
+     - views written; check passes, and fails on the spoiled model
+
+The view check compares each timing model's port arcs with static timing of the routed block at its corner
+(``build/handoff/check/check_views.txt``):
+
+.. list-table:: View check of run G4, model minus static timing
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - ports
+     - worst difference
+     - tolerance
+   * - slow
+     - setup, hold
+     - 84
+     - 0.0 ps
+     - 2 ps
+   * - slow
+     - clock to output
+     - 142
+     - -11.4 ps (``result_data[11]``)
+     - 15 ps
+   * - fast
+     - setup, hold
+     - 84
+     - 0.0 ps
+     - 2 ps
+   * - fast
+     - clock to output
+     - 142
+     - -7.6 ps (``result_data[3]``)
+     - 15 ps
+
+With the ``pilot_i[0]`` setup arc moved by 50 ps in a copy of the slow model, the check fails on that arc
+alone, as it must. The stand-alone SDCs resolve the mean register arrival at the slow corner to
+2.6113 ns for ``core_clk`` (reference pin ``g_lane[3].u_lane.u_phase_acc.block_phase[12]$_DFF_PN0_/CLK``) and
+0.4360 ns for ``apb_pclk`` (``u_apb_bridge.request_wdata[24]$_DFFE_PP_/CLK``).
+
+``make signoff`` ended with the sign-off's last line
+
+::
+
+    SIGNOFF FAIL marfik_cpi (not signed off): 24 passed; failed: routing, antenna, drc, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+It ran with the pending list of G3 in the checkout, so ``electrical`` failed on G3's slew row, which nothing
+fails under any more, and ``slack`` counted as open under G3's setup row. ``signoff run
+signoff/marfik_cpi.toml --release -j 4`` ran beside it on the same build, as the release bars ask, and ended
+with
+
+::
+
+    SIGNOFF FAIL marfik_cpi (not signed off): 24 passed; failed: routing, antenna, drc, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The release is therefore not signed off, and its layout must not be taped out. The open rows, each with its
+figure and cause, are in ``signoff/pending`` and ``closure.rst``: setup (-0.259 ns), routing (19,450 misses),
+DRC (81,291 misses) and antennas (2 nets). The ECO stage that caused the last three has been corrected but
+not rerun, and no run of this release has used the corrected stage.
+
+Our own checks ran in ``make signoff`` after the sign-off: scan shift, the four-state simulation, the clock-tree report, the
+layer RC correlation (``layer_rc_g4.csv``, within 4.6% per layer) and the stage-slack correlation
+(``stage_slack_g4.csv``, every stage within the margins fixed from G3 before this run) all pass, and each
+fails on its spoiled input. ``make lane-density`` wrote ``lane_density_g4.csv``. They took 18 minutes.
+``make handoff`` and ``make check-views`` ran in the same checkout at ``c583fff``, from G4's routed database
+and its sign-off extraction, while the sign-off was still running its DRC.
+
+Not run: the kit's extra DRC rules, which sign-off leaves out for a release of over 10,000 cells; metal fill
+(``6_1_fill`` copies the database); the corrected ECO stage of ``22c0f2a``.
