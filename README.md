@@ -12,7 +12,7 @@ SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, o
 one `make signoff` on a clean checkout, ends in `SIGNOFF FAIL`. 24 checks pass, among them hold in both modes
 at every corner (+0.018 ns), LVS, IR drop, clocks, crossings, gate-level simulation, equivalence, mutants,
 coverage and the electrical limits, where G3's 18 SRAM data-input slew misses are closed. Four classes
-remain, each a row in `signoff/pending`:
+remain (setup, routing, DRC and antennas), each a row in `signoff/pending`:
 
 - Setup misses by 0.259 ns on 3 of 17,209 endpoints, from the APB address copy into the weight SRAM's write
   registers. The ECO stage's first round had them at +0.280 ns, and its second round put a weak fanout
@@ -26,7 +26,7 @@ Our own checks on G4 pass, and each fails on its spoiled input: scan shift throu
 
 ## Targets and measured results
 
-Every figure is from run G4 (RTL `8a88d81`, flow `c583fff`), built and signed off by one `make signoff`
+Every figure is from run G4 (RTL `8a88d81`, flow `c583fff`), built and judged by one `make signoff`
 on a clean checkout (`runs/release.rst`), unless the source column says otherwise.
 
 | target | required | measured | source |
