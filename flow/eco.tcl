@@ -36,7 +36,13 @@ proc extract {odb spef} {
     set file [open $scaled w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $file
-    read_spef -corner $corner $scaled
+  }
+  read_extracted $spef
+}
+
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
 }
 
@@ -74,9 +80,18 @@ for {set round 1} {$round <= 2} {incr round} {
     dict set pins_before [$net getName] [llength [$net getITerms]]
   }
 
-  # repairs, with sizing and buffering only
+  # Repairs read the extracted parasitics of the nets that they leave alone and
+  # the global router's estimate of the nets that they create or change: the
+  # estimate is made for every net first and the extraction then replaces it.
+  # Without an estimate the repair read its new nets with wire-load models
+  # (EST-0027), and in run G4 its second round put an sg13g2_buf_1 into the
+  # worst path that it saw at no wire and that routed at 0.74 ns. On G4's
+  # routed block the router's estimate alone read +0.008 ns where extraction
+  # reads -0.384 ns, so it does not stand in for the nets that stay.
   remove_fillers
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_extracted $::env(MARFIK_SPEF_TMP)
   repair_design -slew_margin $::env(MARFIK_ECO_SLEW_MARGIN) -cap_margin $::env(MARFIK_ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(MARFIK_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap

@@ -35,10 +35,11 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,make_tracks.tcl fastroute.tcl s
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
 FLOW_REPAIR_INPUTS = $(FLOW_DIR)/sram_inputs.tcl
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl config_route.mk)
-FLOW_ECO_INPUTS = $(FLOW_DIR)/eco.tcl
-# The repair reads its own new nets with wire-load models: in run G4 it saw
-# +0.080 ns where the routed result read -0.061 ns, and one new buffer ended
-# 0.02 pF over its load limit.
+FLOW_ECO_INPUTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_extract.tcl)
+# Margins of the ECO's repair against Liberty's limits and the clocks. With its
+# new nets read at wire-load models, run G4's repair saw +0.080 ns where the
+# routed result read -0.061 ns; the repair now reads them at the router's
+# estimate and keeps 0.3 ns against what rerouting the touched nets moves.
 FLOW_ECO_SETTINGS = MARFIK_ECO_SLEW_MARGIN=25 MARFIK_ECO_CAP_MARGIN=25 MARFIK_ECO_SETUP_MARGIN=0.3 MARFIK_ECO_HOLD_MARGIN=0.02
 FLOW_CHECK_INPUTS = $(addprefix $(FLOW_DIR)/,check_constraints.tcl check_grid.tcl) $(FLOW_ROOT)/scripts/check_floorplan.py
 
