@@ -36,11 +36,12 @@ FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
 FLOW_REPAIR_INPUTS = $(FLOW_DIR)/sram_inputs.tcl
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl config_route.mk)
 FLOW_ECO_INPUTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_extract.tcl)
-# Margins of the ECO's repair against Liberty's limits and the clocks. With its
-# new nets read at wire-load models, run G4's repair saw +0.080 ns where the
-# routed result read -0.061 ns; the repair now reads them at the router's
-# estimate and keeps 0.3 ns against what rerouting the touched nets moves.
-FLOW_ECO_SETTINGS = MARFIK_ECO_SLEW_MARGIN=25 MARFIK_ECO_CAP_MARGIN=25 MARFIK_ECO_SETUP_MARGIN=0.3 MARFIK_ECO_HOLD_MARGIN=0.02
+# Margins of the ECO's repair against Liberty's limits and the clocks. The
+# stage's detailed route routes the whole block again, not only the touched
+# nets, so slack moves between the repair's view and the routed result: on
+# G4's routed block, repair to +0.300 ns routed at +0.055 ns (run G5a). The
+# setup margin is 0.5 ns.
+FLOW_ECO_SETTINGS = MARFIK_ECO_SLEW_MARGIN=25 MARFIK_ECO_CAP_MARGIN=25 MARFIK_ECO_SETUP_MARGIN=0.5 MARFIK_ECO_HOLD_MARGIN=0.02
 FLOW_CHECK_INPUTS = $(addprefix $(FLOW_DIR)/,check_constraints.tcl check_grid.tcl) $(FLOW_ROOT)/scripts/check_floorplan.py
 
 # $(1) stage, $(2) files, $(3) settings, $(4) stage before, $(5) result that must exist
