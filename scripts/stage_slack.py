@@ -31,11 +31,10 @@ SRAM_CLOCK_LEAD_NS = float(os.environ.get("MARFIK_SRAM_CLOCK_LEAD", "0.7"))
 SETUP_ROLES = {"setup", "output setup"}
 
 # The wires before routing are estimated as the flow does it, from its layer RC
-# set-up, which names a slow and a fast corner, so both are read. Every figure
-# is taken at the slow corner.
+# set-up, which names a slow and a fast corner, so a stage's session reads both,
+# as the flow's own sessions do. Every figure is taken at the slow corner.
 WIRE_MODEL = [ROOT / "flow/layer_rc_corners.tcl", ROOT / "tech/layer_rc.tcl"]
-TEMPLATE = """\
-# @STAGE@: setup slack of every endpoint, mode func, slow corner
+STAGE_CORNERS = """\
 define_corners slow fast
 foreach lib {@SLOW_LIBS@} {
   read_liberty -corner slow $lib
@@ -45,6 +44,28 @@ foreach lib {@FAST_LIBS@} {
 }
 read_db {@ODB@}
 source flow/layer_rc_corners.tcl
+"""
+
+# The reference session times the sign-off layout as sign-off does: the slow
+# corner alone, and the extraction read before the constraints. The port
+# constraints take as reference pin the register nearest the mean clock
+# arrival, which they find when they are sourced; without the extraction they
+# chose another register, and run G6's worst port path read 0.364 ns here
+# against sign-off's 0.447 ns. The extraction is read again after the
+# constraints, as at every stage.
+SIGNOFF_CORNERS = """\
+define_corners slow
+foreach lib {@SLOW_LIBS@} {
+  read_liberty -corner slow $lib
+}
+read_db {@ODB@}
+set_propagated_clock [all_clocks]
+@SPEF@
+"""
+
+TEMPLATE = """\
+# @STAGE@: setup slack of every endpoint, mode func, slow corner
+@CORNERS@
 
 set ::clock_tree_built @BUILT@
 source constraints/marfik_cpi.func.sdc
@@ -134,13 +155,13 @@ def spef_divider(path):
     raise CannotRun(f"{path} has no *DIVIDER in its header")
 
 
-def endpoint_slacks(name, odb, built, parasitics, inputs, folder, args):
+def endpoint_slacks(name, odb, built, parasitics, inputs, folder, args, corners=STAGE_CORNERS):
     """{pin: (slack in ns, check, SRAM path, scan data input)} of every endpoint, from one openroad session."""
     for path in inputs:
         if not path.is_file():
             raise CannotRun(f"{path} does not exist")
     table = folder / f"{name}.tsv"
-    script = TEMPLATE
+    script = TEMPLATE.replace("@CORNERS@", corners)
     for key, value in {"@STAGE@": name, "@ODB@": str(odb), "@BUILT@": str(built), "@PARASITICS@": parasitics,
                        "@TABLE@": str(table), "@LEAD@": f"{SRAM_CLOCK_LEAD_NS:g}",
                        "@SLOW_LIBS@": liberty_files(CORNER, CORNER),
@@ -260,9 +281,10 @@ def main():
     # sign-off first: without it no stage can be judged
     reference = None
     try:
-        parasitics = (PROPAGATED + f"sta::set_path_divider {spef_divider(final_spef)}\n"
-                      f"read_spef {{{final_spef}}}\nsta::set_path_divider /")
-        signoff = endpoint_slacks("signoff", final_odb, 1, parasitics, [final_odb, final_spef], args.out, args)
+        spef = f"sta::set_path_divider {spef_divider(final_spef)}\nread_spef {{{final_spef}}}\nsta::set_path_divider /"
+        parasitics = PROPAGATED + spef
+        signoff = endpoint_slacks("signoff", final_odb, 1, parasitics, [final_odb, final_spef], args.out, args,
+                                  corners=SIGNOFF_CORNERS.replace("@SPEF@", spef))
         if args.signoff_report:
             reported = signoff_worst(args.signoff_report)
             worst = min(slack for slack, *_ in signoff)
