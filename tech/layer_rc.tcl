@@ -2,9 +2,9 @@
 # units: kohm/um and pF/um, kohm per cut
 
 set_layer_rc -layer Metal1 -resistance 6.8750e-04 -capacitance 1.1334e-04
-set_layer_rc -layer Metal2 -resistance 4.4000e-04 -capacitance 1.4918e-04
+set_layer_rc -layer Metal2 -resistance 4.4000e-04 -capacitance 1.5398e-04
 set_layer_rc -layer Metal3 -resistance 4.4000e-04 -capacitance 1.5653e-04
-set_layer_rc -layer Metal4 -resistance 4.4000e-04 -capacitance 1.3805e-04
+set_layer_rc -layer Metal4 -resistance 4.4000e-04 -capacitance 1.4621e-04
 set_layer_rc -layer Metal5 -resistance 4.4000e-04 -capacitance 1.3429e-04
 
 set_layer_rc -via Via1 -resistance 2.0000e-02
@@ -13,5 +13,5 @@ set_layer_rc -via Via3 -resistance 2.0000e-02
 set_layer_rc -via Via4 -resistance 2.0000e-02
 
 # placement estimates: length-weighted mean of the routing layers
-set_wire_rc -signal -resistance 4.4000e-04 -capacitance 1.4610e-04
-set_wire_rc -clock -resistance 4.4000e-04 -capacitance 1.4339e-04
+set_wire_rc -signal -resistance 4.4000e-04 -capacitance 1.4830e-04
+set_wire_rc -clock -resistance 4.4000e-04 -capacitance 1.4624e-04

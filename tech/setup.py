@@ -22,10 +22,11 @@ TRACK_PITCH_UM = {"Metal1": 0.42, "Metal2": 0.48, "Metal3": 0.42, "Metal4": 0.48
 
 # Chance that a neighbouring track carries a wire of another net, as seen along
 # the routed length of each layer. Metal2 to Metal5 are the values that
-# 'correlate' fitted to run G1, the block routed and extracted by OpenRCX with
-# this floorplan and flow; Metal1 carries no routed signal and keeps the trial's
-# figure.
-TRACK_OCCUPANCY = {"Metal1": 0.15, "Metal2": 0.36, "Metal3": 0.28, "Metal4": 0.24, "Metal5": 0.17}
+# 'correlate' fitted to run G6, the block routed with its ECO stage and
+# extracted by OpenRCX with this floorplan and flow (runs/layer_rc_g6.csv). The
+# values fitted to run G1 (0.36, 0.28, 0.24, 0.17) read Metal4 5.4% low on G6;
+# Metal1 carries no routed signal and keeps the trial's figure.
+TRACK_OCCUPANCY = {"Metal1": 0.15, "Metal2": 0.39, "Metal3": 0.28, "Metal4": 0.29, "Metal5": 0.17}
 
 # Share of wire length per layer in the same trial, for the single figures of
 # set_wire_rc; clock nets are taken as routed on the upper three layers
