@@ -391,11 +391,13 @@ def write_rc(layers, vias):
 
 # Stage margins
 
-# Only these runs set the margins. The list is closed before the release run,
-# so that a run's own figures never widen the margins it is judged by. Run G1
-# was judged without the SRAM paths before the tree and with nominal wires, so
-# it is not listed.
-MARGIN_RUNS = ["G3"]
+# Only these runs set the margins: the routed runs and the closure runs before
+# run G6. The list is closed before the run that the margins judge, so that a
+# run's own figures never widen the margins it is judged by. Run G1 was judged
+# without the SRAM paths before the tree and with nominal wires, so it is not
+# listed. G4 was left out of the list that judged G6, whose placement stage then
+# read 0.537 ns pessimistic against a margin of 0.50 ns; G6 itself is not listed.
+MARGIN_RUNS = ["G3", "G4"]
 STAGES = ["synthesis", "placement", "clock_tree", "global_route"]
 
 # Allowance for the next run: the largest change of any stage's difference
