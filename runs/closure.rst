@@ -176,3 +176,283 @@ the same session and wrote the database after that extraction, so every patch th
 lost. The stage now extracts each database in an OpenROAD session of its own (``flow/eco_extract.tcl``) and
 writes its result before that. The extraction session was tried on G4's final database, but the changed stage
 has not yet run on a routed block.
+
+Repairs on the router's estimate and the extraction (G5a)
+----------------------------------------------------------
+
+The ECO's repair read every net that it created with wire-load models (``EST-0027``), which on this kit
+means no wire at all: G4's round 2 saw no miss behind its new ``fanout24840``, which routed at 0.74 ns. The
+stage now makes the global router's estimate for every net first and reads the extraction over it, so the
+nets that the repair leaves alone keep their extracted parasitics and the nets that it creates or changes get
+the router's estimate, updated as it works. A probe on G4's routed block (``5_3_fillcell.odb``, one session
+at 4 threads) gave:
+
+.. list-table:: Worst setup of G4's routed block by parasitic source, slow corner
+   :header-rows: 1
+
+   * - parasitics
+     - setup (ns)
+     - hold (ns)
+     - slew misses
+   * - the router's estimate alone
+     - +0.008
+     - +0.060
+     - 0
+   * - the estimate, then the extraction over it
+     - -0.384
+     - +0.029
+     - 2
+   * - after slew, load and fanout repair (47 buffers)
+     - -0.384
+     - +0.029
+     - 0
+   * - after setup repair at 0.3 ns (6 cells sized up)
+     - +0.300
+     - +0.029
+     - 0
+
+With the estimate and extraction mixed, the repair saw what extraction sees (the ECO stage's own figure
+before any change is -0.384 ns, as in G4), and no ``EST-0027`` warning was left. The estimate alone would
+not serve: on the worst path (``u_regs.addr_copy[7]`` to ``u_ls.u_weight_ram.wmask_q[31]``) it read every
+net 11 to 36% lighter than extraction (``rebuffer24242`` drives 0.167 pF estimated and 0.216 pF extracted,
+``_238252_`` 0.083 and 0.113 pF), and the path +0.424 ns where extraction gives -0.384 ns. That is also why
+the flow's repair at global route left this path: it saw it met.
+
+Run G5a ran the corrected stage on a copy of G4's build, at 5 threads, with the 0.3 ns setup margin of G4:
+
+::
+
+    before   setup -0.384 ns, hold 0.029 ns, slew misses 2, load misses 0
+    round 1: cells resized 6, cells added 47, nets rerouted 94
+    round 1  setup 0.055 ns, hold 0.019 ns, slew misses 0, load misses 0
+
+Its detailed route found 8 nets over the antenna ratio, and one repair and a second detailed route left
+none. The repair saw +0.300 ns and the routed result read +0.055 ns, on
+``u_ls.u_weight_ram.wdata_q[47]``. The stage's detailed route starts from the guides of every net (16,647
+violations in its first pass, against 16,352 in the flow's own route), so the whole block is routed again,
+not only the 94 touched nets, and slack moves between the repair's view and the routed result. The next
+run, G5, therefore repairs with a setup margin of 0.5 ns. G5a's sign-off passed setup, the router's checks
+and the antenna rule, each failing only on its stale row in ``signoff/pending``, which were then removed.
+
+Run G5
+------
+
+Run G5 is RTL ``8a88d81`` and flow ``f4fbc2a``, built by ``make signoff`` on a clean checkout with
+``build/`` linked to an empty cache folder, at 10 flow threads and 12 sign-off cores, the counts of G4.
+``make signoff`` first ran at ``d7d4469`` (G5a's stage, 0.3 ns margin) and was stopped nine minutes into its
+ECO stage. The checkout was then brought to ``f4fbc2a`` (0.5 ns margin) and ``make signoff`` ran again
+in the same folder; the content hashes of the stages up to detailed routing held, so it started at the ECO
+stage. No input of those stages changed from G4, and they gave G4's results again: the flow's detailed
+route counted 16,352, 3,812 and 3,158 violations in its first three passes in both runs.
+
+The ECO stage (``5_4_eco.rpt``, 60 minutes):
+
+::
+
+    before   setup -0.384 ns, hold 0.029 ns, slew misses 2, load misses 0
+    round 1: cells resized 30, cells added 61, nets rerouted 181
+    round 1  setup 0.357 ns, hold 0.017 ns, slew misses 0, load misses 0
+
+Slew, load and fanout repair added 47 buffers (6 slew, 19 load and 23 fanout misses at its 25% margin).
+Setup repair found 65 endpoints under its 0.5 ns margin, sized 31 cells up (among them 7 ``nor2_1`` and 5
+``a21oi_1`` to their ``_2`` sizes, and one write register to ``sg13g2_sdfrbpq_2``) and added 14 buffers
+(13 ``sg13g2_buf_8``). It stopped at +0.353 ns with 7 endpoints under the margin (``RSZ-0062``), and the
+routed result read +0.357 ns. Hold repair found no miss. After the first detailed route the antenna check
+found 10 nets, repair inserted 14 diodes, and after the second detailed route it found none. One round
+sufficed.
+
+G5's sign-off started at 07:27 and had passed 25 checks (among them slack in all 36 mode and corner
+combinations, electrical, antenna, routing, power, gate-level simulation, equivalence and mutants; frozen
+and rebuilt not applicable) when the machine it ran on was replaced at about 08:00, with DRC, LVS, IR drop
+and the timing summary still running. The build folder and the logs went with it, so G5 has no verdict and
+no record in ``signoff.csv``. Run G6 repeats it.
+
+Run G6
+------
+
+Run G6 is G5 again: RTL ``8a88d81`` and flow ``3cd3472`` (G5's flow, with only the pending list changed), built
+by ``make signoff`` on a clean checkout with ``build/`` linked to an empty cache folder, at 10 flow threads
+and 12 sign-off cores, on the replacement machine. It synthesized the same 154,842 cells, its detailed route
+counted G4's 16,352, 3,812 and 3,158 violations in its first three passes, and its ECO stage repeated G5's
+report line for line (30 resized, 61 added, 181 rerouted, +0.357 ns). ``make signoff`` took 1 hour 40
+minutes: the flow 58 minutes (detailed route 21, ECO stage 22), the sign-off 35 minutes (DRC 2,119 s) and our
+own checks 6 minutes.
+
+Its sign-off ended
+
+::
+
+    SIGNOFF PASS marfik_cpi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup at +0.447 ns (``func``, slow corner), hold at +0.017 ns (both modes, fast corner), no router
+violation, no DRC marker and no antenna miss. The figures of the table are from its ``report.json``.
+
+.. list-table:: Sign-off of run G4 against run G6
+   :header-rows: 1
+
+   * - check
+     - G4
+     - G6
+   * - setup, ``func``, slow corner
+     - -0.259 ns (3 endpoints)
+     - +0.447 ns
+   * - hold, both modes, fast corner
+     - +0.018 ns
+     - +0.017 ns
+   * - router's rules at sign-off
+     - 19,450
+     - 0
+   * - DRC markers
+     - 81,291
+     - 0
+   * - antenna ratio
+     - 2 nets over
+     - 0
+   * - verdict
+     - ``SIGNOFF FAIL``, 24 passed
+     - ``SIGNOFF PASS``, 29 passed
+
+The worst setup path is no longer the weight SRAM's write path but a ``pilot_start`` input into
+``u_pilot_in.err_short[14]``, which the port budget of 2.9 ns leaves at +0.447 ns. The worst hold path is
+``g_lane[1].u_lane.queue_head[11]`` into the scan data input of ``g_lane[1].u_lane.u_bank.wdata_q[21]``,
++0.017 ns at the fast corner. From the sign-off's reports (``timing/func/slow_1p08V_125C/setup.rpt`` and
+``timing/func/fast_1p32V_m40C/hold.rpt``), shortened:
+
+::
+
+    Startpoint: pilot_start (input port clocked by core_clk)
+    Endpoint: u_pilot_in.err_short[14]$_DFFE_PN0P_
+                                  2.9000    5.6407 ^ input external delay
+         1  123.5397    0.2090    0.1753    5.8159 ^ pilot_start (in)
+         1   19.1147    0.0386    0.1892    6.0052 ^ input1230/X (sg13g2_buf_16)
+         ...
+         1    3.4278    0.0554    0.2071    8.6906 ^ _228602_/X (sg13g2_and3_2)
+                                            8.6909   data arrival time
+                                 -0.2100    9.4641   clock uncertainty
+                                 -0.3262    9.1379   library setup time
+                                            0.4470   slack (MET)
+
+    Startpoint: g_lane[1].u_lane.queue_head[11]$_DFF_PN0_
+    Endpoint: g_lane[1].u_lane.u_bank.wdata_q[21]$_DFFE_PP_
+                        0.0161    0.0007    1.0774 ^ g_lane[1].u_lane.queue_head[11]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         3   34.6806    0.0806    0.1743    1.2517 v g_lane[1].u_lane.queue_head[11]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+                        0.0807    0.0025    1.2542 v g_lane[1].u_lane.u_bank.wdata_q[21]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
+                        0.0182    0.0003    1.2922 ^ g_lane[1].u_lane.u_bank.wdata_q[21]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0500    1.3422   clock uncertainty
+                                 -0.1050    1.2372   library hold time
+                                            0.0169   slack (MET)
+
+Both reports list first the asynchronous, path-delay and APB groups, whose worst paths have more slack
+(recovery +2.074 ns, APB setup +8.452 ns and hold +0.070 ns).
+
+Two of our own checks failed on G6, and the others passed and failed on their spoiled inputs as they must
+(scan shift through all 8 chains, the four-state simulation, the clock-tree report):
+
+- Layer RC. Metal4 capacitance read 5.4% below extraction (0.1381 fF/um in the table against 0.1460 fF/um),
+  beyond the 5% limit; Metal2 read -2.7%, Metal3 -0.3% and Metal5 +0.2% (``layer_rc_g6.csv``). The table's
+  track occupancies were fitted to G1. On G4 Metal4 had read -4.5%, and its fitted occupancy rose from 0.24
+  (G1) to 0.28 (G4) and 0.29 (G6).
+- Stage slack could not run. Its own timing of the sign-off layout read 0.364 ns, against sign-off's
+  0.447 ns, on the same path. The constraints take the port budgets from the register nearest the mean
+  clock arrival, which they find when they are sourced, and the script sourced them before reading the
+  extraction, so it took ``u_cordic.g_stage[2].u_stage.y_out[8]`` (2.824 ns) where sign-off takes
+  ``u_sequencer.u_model_eval.digit_negative[10]`` (2.741 ns). On G4 the worst path ran between registers,
+  so the two agreed there. With the extraction read first, the script reads 0.447 ns as sign-off does, and
+  G6's stages then read synthesis -0.832 (margin 0.85), placement -0.537 (0.50, a miss), clock tree +0.001
+  (0.40) and global route -0.432 ns (0.60) (``stage_slack_g6.csv``).
+
+The placement miss comes from the ECO stage. It repairs to 0.5 ns of setup, which raises the sign-off mean of
+the worst 1% from 0.438 ns (G4) to 0.587 ns, while placement still reads 0.050 ns, so every stage before it
+now reads further from sign-off. G3, the only run that set the margins, had no ECO stage. The Stage margins
+document asked for the margins to come from the routed runs and the closure runs before the judged run, and
+G4 was left out of that list.
+
+So G6 is signed off, but two of our own checks fail on it. Three changes went into the next run, G7:
+
+- the layer RC table takes the occupancies fitted to G6 (Metal2 0.39, Metal3 0.28, Metal4 0.29, Metal5 0.17),
+  which changes the wire estimates of every stage, so G7 is a new build from synthesis on;
+- the stage-slack script times the sign-off layout with the slow corner alone and the extraction read before
+  the constraints;
+- the stage margins come from G3 and G4 (synthesis 0.90, placement 0.60, clock tree 0.40, global route
+  0.60 ns). They were changed after G6 had been seen, and G6 is not among the runs that set them; by these
+  margins G6's stages would all pass.
+
+Run G7
+------
+
+Run G7 is RTL ``8a88d81`` and flow ``a031135``, built by ``make signoff`` on a clean checkout with ``build/``
+linked to an empty cache folder, at 10 flow threads and 12 sign-off cores. It started at 10:08 and ended at
+12:07 (the flow 79 minutes, of which the ECO stage took 44, the sign-off 34 minutes and our checks 5). The new
+layer RC table changed every stage from placement on. The detailed route counted 16,725, 3,772 and 3,146
+violations in its first three passes and ended clean. The ECO stage needed two rounds:
+
+::
+
+    before   setup -0.100 ns, hold 0.038 ns, slew misses 2, load misses 0
+    round 1: cells resized 19, cells added 56, nets rerouted 145
+    round 1  setup 0.330 ns, hold 0.029 ns, slew misses 0, load misses 1
+    round 2: cells resized 11, cells added 8, nets rerouted 42
+    round 2  setup 0.182 ns, hold 0.039 ns, slew misses 0, load misses 0
+
+Its sign-off ended
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 100 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_lane[1].u_lane.u_bank.u_macro/A_DOUT[31] 64.45 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst g_lane[1].u_lane.u_bank.u_macro/A_DOUT[31] 64.45 fF (at most 64)
+    SIGNOFF FAIL marfik_cpi (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, with setup at +0.183 ns, hold at +0.039 ns, no router violation, no DRC marker and
+no antenna miss. Every one of our own checks passed and failed on its spoiled input: scan shift through all 8
+chains, the four-state simulation, the clock-tree report, the layer RC table within 1.6% of OpenRCX on every
+layer (``layer_rc_g7.csv``) and the stage slack within every margin (``stage_slack_g7.csv``).
+
+.. list-table:: Runs G6 and G7
+   :header-rows: 1
+
+   * - figure
+     - G6 (flow ``3cd3472``)
+     - G7 (flow ``a031135``)
+   * - sign-off
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF FAIL``, 28 passed, electrical failed
+   * - setup, ``func``, slow corner
+     - +0.447 ns
+     - +0.183 ns
+   * - hold, both modes, fast corner
+     - +0.017 ns
+     - +0.039 ns
+   * - worst load against its limit
+     - within
+     - ``A_DOUT[31]`` of lane 1's bank, 64.45 fF against 64 fF
+   * - layer RC, worst layer
+     - Metal4 capacitance -5.4%, fail
+     - Metal5 resistance and Metal4 capacitance within 1.6%, pass
+   * - stage slack (margins from G3 and G4)
+     - synthesis -0.832, placement -0.537, clock tree +0.001, global route -0.432 ns
+     - synthesis -0.823, placement -0.509, clock tree +0.028, global route -0.463 ns, pass
+   * - ECO stage
+     - one round, 30 resized, 61 added
+     - two rounds, 30 resized, 64 added
+   * - workload power, IR drop
+     - 101.5 mW, 0.70%
+     - 101.4 mW, 0.67%
+
+The failing pin is a read data output of lane 1's pilot-store bank. It drives only the read register
+``g_lane[1].u_lane.read_word[31]``, about 180 um away, on a 234 um net, and the macro's Liberty view allows
+64 fF on it. The registers on the write side stand at their macro's pin edge, but the read registers are
+placed freely. The ECO stage's round 1 counted one load miss, and its round 2 repaired and routed the whole
+block again, after which its own extraction counted none, so it stopped. Sign-off's slow-corner extraction
+then read 0.45 fF (0.7%) over the limit. The stage stops at the bare limit, while its repairs use a 25%
+margin, so a net that comes out of the final route within that margin is never looked at again.
+
+The fix has not been run. Two changes would close this class at its cause: the ECO stage should go on to
+another round while any load or slew is within its margin, not only beyond the limit, and the read registers
+behind the SRAM data outputs should stand at the macro's pin edge as the write registers do. The miss stands
+in ``signoff/pending`` with its figure, after one attempt on this class.
+
+The layout picture in ``routed.png`` is G6's, the run that passed sign-off. G7's worst setup path (slow
+corner, +0.183 ns) runs from ``u_sequencer.eval_slot[6]`` into the phase SRAM's write register
+``u_ls.u_phase_ram.wdata_q[25]``, and its worst hold path (fast corner, +0.039 ns) from
+``g_lane[1].u_lane.queue_entry[41]`` into ``u_writer.lane_first[1]``.

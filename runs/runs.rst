@@ -138,7 +138,43 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 19,450 (router's rules at sign-off), DRC 81,291, antenna 2
      - 2359 x 1179 um, 64.4%
+   * - G5a
+     - G4's routed database (flow ``cb4b1ac``)
+     - ECO stage and sign-off on a copy of G4's build, stopped in DRC
+     - -0.384 before, +0.055 after the ECO
+     -
+     - +0.029 before, +0.019 after the ECO
+     - 0
+     - 0 (router's rules at sign-off), antenna 0
+     -
+   * - G5
+     - ``8a88d81`` (flow ``f4fbc2a``)
+     - GDS, full sign-off (``make signoff``) stopped in DRC when the machine was replaced
+     - +0.357 after the ECO (its own report)
+     -
+     - +0.017 after the ECO (its own report)
+     - 0
+     - 0 (router's rules at sign-off), antenna 0
+     - 2359 x 1179 um
+   * - G6
+     - ``8a88d81`` (flow ``3cd3472``)
+     - GDS, full sign-off (``make signoff``), ``SIGNOFF PASS``; layer RC and stage slack checks failed
+     - +0.447
+     - 0
+     - +0.017
+     - 0
+     - 0 (router), DRC pass, antenna 0
+     - 2359 x 1179 um, 64.4%
+   * - G7
+     - ``8a88d81`` (flow ``a031135``)
+     - GDS, full sign-off (``make signoff``), fail on one SRAM output load; every own check passed
+     - +0.183
+     - 0
+     - +0.039
+     - 0
+     - 0 (router), DRC pass, antenna 0
+     - 2359 x 1179 um, 64.4%
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a and G4). ``signoff.csv`` holds the figures of G4's sign-off, written by
-``signoff run --record`` from ``make signoff``.
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6 and G7). ``signoff.csv`` holds the figures of G7's
+sign-off, written by ``signoff run --record`` from ``make signoff``.
