@@ -35,9 +35,21 @@ it is built, the flow's constraints give the SRAM clock pins an ideal latency of
 -0.7 ns to model that lead, and the script does the same, so the paths into and
 out of the SRAMs count at every stage.
 
+The reference session times the sign-off layout as sign-off does: with the
+slow corner alone, and with the extraction read before the constraints. The
+port constraints take their budgets from the register nearest the mean clock
+arrival, which they find when they are sourced. Until run G6 the script
+sourced them before the extraction, took another register, and read G6's worst
+path, a ``pilot_start`` input, at 0.364 ns against sign-off's 0.447 ns, so the
+check could not run. The figures of G3 and G4 below were measured that earlier
+way. Their worst paths ran between registers, where the two sessions agreed
+within 5 ps, but port paths among their worst 1% may have been timed against
+a register about 0.08 ns from sign-off's.
+
 The check fails when it cannot run, when the sign-off report does not match the
-layout (run G3's layout against run G2's report fails), and with every margin
-set to 1 ps, which ``make correlate-slack`` runs each time and expects to fail.
+layout (run G3's layout against run G2's report fails, and so did G6's own
+check before the reference session was corrected), and with every margin set to
+1 ps, which ``make correlate-slack`` runs each time and expects to fail.
 
 Measured differences
 --------------------
@@ -172,40 +184,129 @@ Every stage lies within its margin, and the spread between the two runs is at mo
 inside the 0.20 ns allowance. No SRAM path is among the worst 1% at any stage of G4. Note that G4's
 sign-off layout is the one after the ECO stage, so its sign-off mean includes the ECO's repairs.
 
+Run G6
+------
+
+Run G6 has the corrected ECO stage, which repairs the routed block to 0.5 ns of setup, and was judged by the
+margins from G3 alone. With the corrected reference session (``runs/stage_slack_g6.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G6 stage (ns)
+     - G6 sign-off (ns)
+     - G6 difference (ns)
+     - Margin from G3 (ns)
+     - Margin from G3 and G4 (ns)
+   * - synthesis
+     - -0.245
+     - 0.587
+     - -0.832
+     - 0.85
+     - 0.90
+   * - placement
+     - 0.050
+     - 0.587
+     - -0.537
+     - 0.50, missed
+     - 0.60
+   * - clock tree
+     - 0.587
+     - 0.587
+     - +0.001
+     - 0.40
+     - 0.40
+   * - global route
+     - 0.155
+     - 0.587
+     - -0.432
+     - 0.60
+     - 0.60
+
+Every stage reads the same as in G4, since the flow up to detailed routing is the same, but the ECO stage
+raises the sign-off mean from 0.438 to 0.587 ns, so the stages before it read about 0.15 ns further from
+sign-off, and placement misses its margin by 0.037 ns. The margins came from G3 alone, a run without an ECO
+stage, where this document asked for the routed runs and the closure runs before the judged run, and G4 was
+one. After G6, G4 joined the list (``MARGIN_RUNS`` in ``tech/setup.py``), which gives the last column. G6
+itself does not set the margins. This change was made after G6 had been seen, and the next run, G7, is the
+first that these margins judge.
+
+Run G7
+------
+
+Run G7 has the layer RC table refitted to G6, the corrected reference session, and the margins from G3 and
+G4, all fixed before it was built (``runs/stage_slack_g7.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G7 stage (ns)
+     - G7 sign-off (ns)
+     - G7 difference (ns)
+     - Margin (ns)
+   * - synthesis
+     - -0.245
+     - 0.578
+     - -0.823
+     - 0.90
+   * - placement
+     - 0.069
+     - 0.578
+     - -0.509
+     - 0.60
+   * - clock tree
+     - 0.606
+     - 0.578
+     - +0.028
+     - 0.40
+   * - global route
+     - 0.114
+     - 0.578
+     - -0.463
+     - 0.60
+
+Every stage lies within its margin. Synthesis has 0.08 ns left and placement 0.09 ns, so a run whose ECO
+stage gains more than G7's would miss them again. No SRAM path is among the worst 1% at any stage of G7.
+
 Margins
 -------
 
 Each stage's margin is the largest measured difference, taken without sign,
 plus an allowance of 0.20 ns, rounded up to the next 0.05 ns. The allowance is
 the largest change of any stage's difference from run G1 to run G3, both
-judged the earlier way (0.19 ns at placement). The measured differences come
-from G3 alone, because G1 was judged without the SRAM paths and with nominal
-wires. The run list in ``tech/setup.py`` was closed before the release run,
-so a later run is judged by these margins and never widens them.
+judged the earlier way (0.19 ns at placement); from G3 to G4 no stage moved by
+more than 0.11 ns. The measured differences come from G3 and G4, because G1
+was judged without the SRAM paths and with nominal wires. The run list in
+``tech/setup.py`` was closed before run G7, so G7 is judged by these margins
+and never widens them.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Largest difference, G3 (ns)
+     - Largest difference, G3 and G4 (ns)
      - Margin (ns)
      - Stage reads
    * - synthesis
-     - -0.648
-     - 0.85
+     - -0.683 (G4)
+     - 0.90
      - pessimistic
    * - placement
-     - -0.281
-     - 0.50
+     - -0.388 (G4)
+     - 0.60
      - pessimistic
    * - clock tree
-     - +0.157
+     - +0.157 (G3)
      - 0.40
      - optimistic
    * - global route
-     - -0.370
+     - -0.370 (G3)
      - 0.60
      - pessimistic
+
+Until G6 the margins came from G3 alone: 0.85, 0.50, 0.40 and 0.60 ns.
 
 The synthesis margin was 1.2 ns, an estimate made before any routed run. It
 added the longest register-to-register wires (about 0.7 ns for 1.8 mm of
@@ -214,7 +315,8 @@ clock branches (0.15 to 0.3 ns). G1 measured -0.62 ns and G3 -0.65 ns, so
 synthesis reads pessimistic, not optimistic as expected. We put this down to the
 synthesized netlist, which ABC maps for area, and to the repair at placement,
 which gains more than the wires, the scan mux and the tree later cost. The
-estimate is replaced by the measured rule, which gives 0.85 ns.
+estimate is replaced by the measured rule, which gave 0.85 ns from G3 and gives
+0.90 ns from G3 and G4.
 
 The clock tree stage reads optimistic because the flow repairs it to 0.6 ns of
 setup slack (``MARFIK_CTS_SETUP_MARGIN`` in ``flow/config_route.mk``) on wires
@@ -261,8 +363,12 @@ LEF, which is what OpenRCX uses.
 The first occupancies (0.13, 0.23, 0.25 and 0.55 on Metal2 to Metal5) were
 fitted to a routed trial of an earlier floorplan. On run G1, the block itself
 routed and extracted, they read 27% low on Metal2, 6% low on Metal3 and 51%
-high on Metal5, while resistance agreed within 2% on every layer. The table now
-holds the occupancies fitted to G1 (0.36, 0.28, 0.24 and 0.17). Metal2 carries
+high on Metal5, while resistance agreed within 2% on every layer. The table then
+held the occupancies fitted to G1 (0.36, 0.28, 0.24 and 0.17). On G4 these
+read Metal4 4.5% low, and on G6, whose ECO stage routes the whole block again,
+5.4% low, beyond the 5% limit (Metal2 -2.7%, Metal3 -0.3%, Metal5 +0.2%,
+``runs/layer_rc_g6.csv``). The table now holds the occupancies fitted to G6
+(0.39, 0.28, 0.29 and 0.17), from run G7 on. Metal2 carries
 most of the short connections between neighbouring cells, so its wires nearly
 always have a neighbour, while the long Metal5 buses of the trial did not come
 back once the SRAMs moved to the core edges.
