@@ -53,7 +53,7 @@ on a clean checkout, unless the source column says otherwise.
 | stage slack against sign-off | each stage within its margin | synthesis -0.823 (0.90), placement -0.509 (0.60), clock tree +0.028 (0.40), global route -0.463 ns (0.60) | run G7, `runs/stage_slack_g7.csv` |
 | coverage | 90% of lines and branches | 100% lines, 99.8% branches | run G7 sign-off |
 | size | about 31,000 instances (estimate) | 154,842 synthesized cells with buffers; 8,265 flops and 87,357 placed cells | run G7 sign-off |
-| CI time | about 20 minutes | 8 min 35 s for `.ci/run` on a clean clone, beside a sign-off run | `make test`, this machine |
+| CI time | about 20 minutes | 7 min 45 s for `.ci/run` on a clean clone at `a031135` (8 min 35 s at `3cd3472` beside a sign-off run) | `.ci/run`, 15-core machine |
 
 ## Release 1.0
 
