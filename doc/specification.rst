@@ -330,11 +330,16 @@ left inside the cells.
 
 Each driven SRAM input has its own ``sg13g2_buf_2`` in the first row outside the keep-out, at the pin, and
 the wrapper register behind it stands two rows further out with its load-enable cell, at the mean of its
-pins (``flow/sram_inputs.tcl``, after global placement). Synthesis merges equal write and mask registers, so
+pins (``flow/sram_pins.tcl``, after global placement). Synthesis merges equal write and mask registers, so
 one register can feed data pins 250 um apart or twenty mask pins, and the buffers keep every wire into a
 macro short. In run G3, without them, lane 1's write data ran 325 um side by side along the pin edge, each
 wire coupled to its neighbours over its whole length, and 18 data inputs missed the slew limit at the slow
 corner. The flow reads the SRAMs' slow views with a 0.35 ns input transition limit for the same reason.
+
+Each SRAM data output with a load drives only an ``sg13g2_buf_2`` in the same rows, at the pin, and the
+buffer drives the net to the read register. The resizer does not repair a net that a macro drives: in run
+G7 lane 1's ``A_DOUT[31]`` reached its read register over 234 um and loaded the pin with 64.45 fF against
+the macro's 64 fF limit. Every read path had 1.35 ns or more of setup slack at the slow corner in G7.
 
 Power grid
 ----------

@@ -59,7 +59,7 @@ export PDN_TCL = $(MARFIK_FLOW)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 # the cells that drive each SRAM's inputs move to its pin edge before repair
-export PRE_RESIZE_TCL = $(MARFIK_FLOW)/sram_inputs.tcl
+export PRE_RESIZE_TCL = $(MARFIK_FLOW)/sram_pins.tcl
 # Repair keeps 20% from Liberty's slew and load limits, for the estimate's
 # error against extraction: in run G1 three SRAM data outputs that repair saw
 # within 64 fF reached 83 fF once routed.

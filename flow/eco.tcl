@@ -46,15 +46,26 @@ proc read_extracted {spef} {
   }
 }
 
+# The violation counts of this OpenSTA miss a pin that its worst-slack checks
+# find: on run G7's result, max_capacitance_violation_count and
+# report_check_types -violators gave none while lane 1's A_DOUT[31] stood
+# 0.45 fF over its 64 fF limit, the miss that sign-off reported. The rounds
+# therefore go by the worst slew and load slack (ns and pF).
 proc figures {label} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  set line [format "%-8s setup %.3f ns, hold %.3f ns, slew misses %d, load misses %d" \
-    $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew $cap]
+  set slew [sta::max_slew_check_slack]
+  set cap [sta::max_capacitance_check_slack]
+  set line [format "%-8s setup %.3f ns, hold %.3f ns, worst slew slack %.3f ns, worst load slack %.2f fF\
+    (counted misses: slew %d, load %d)" $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] \
+    $slew [expr {$cap * 1000}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line
   puts $::report $line
+}
+
+proc clean {} {
+  expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
+    [sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0}
 }
 
 # before
@@ -192,8 +203,7 @@ for {set round 1} {$round <= 2} {incr round} {
   write_db $::env(MARFIK_ODB_OUT)
   extract $::env(MARFIK_ODB_OUT) $::env(MARFIK_SPEF_TMP)
   figures "round $round"
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
-      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {[clean]} {
     break
   }
 }

@@ -33,7 +33,7 @@ FLOW_PLAN_INPUTS = $(FLOW_DIR)/floorplan.py
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,make_tracks.tcl fastroute.tcl scan_swap.tcl macro_place.tcl pdn.tcl) \
   $(FLOW_DIR)/layer_rc_corners.tcl $(addprefix $(FLOW_ROOT)/tech/,layer_rc.tcl cells_fill.txt)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
-FLOW_REPAIR_INPUTS = $(FLOW_DIR)/sram_inputs.tcl
+FLOW_REPAIR_INPUTS = $(FLOW_DIR)/sram_pins.tcl
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl config_route.mk)
 FLOW_ECO_INPUTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_extract.tcl)
 # Margins of the ECO's repair against Liberty's limits and the clocks. The

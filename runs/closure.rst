@@ -51,7 +51,7 @@ Fixes in run G4
 2. SRAM inputs from the pin edge. After global placement, every driven SRAM input gets its own
    ``sg13g2_buf_2`` in the first row outside the macro's keep-out, at the pin, and the register behind it
    (with its load-enable cell and any buffers) moves two rows further out, at the mean of its pins
-   (``flow/sram_inputs.tcl``). Detailed placement then legalizes them.
+   (``flow/sram_inputs.tcl``, now ``flow/sram_pins.tcl``). Detailed placement then legalizes them.
 3. Transition target on the SRAM inputs. The flow reads a run-time copy of the SRAMs' slow views with a
    0.35 ns input limit (``flow/sram_libs.py``), which repair meets at 0.28 ns with its 20% margin.
    OpenSTA takes ``set_max_transition`` only on ports, clocks and the design. Repair at global route uses

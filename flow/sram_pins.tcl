@@ -1,4 +1,9 @@
-# SRAM inputs driven from the macro's pin edge, ahead of placement repair
+# SRAM pins buffered at the macro's pin edge, ahead of placement repair.
+# Inputs get a buffer at the pin and their source registers two rows further
+# out; each data output drives only a buffer at the pin, since the resizer
+# does not repair a net that a macro drives: in run G7 lane 1's A_DOUT[31]
+# reached its read register over 234 um and loaded the pin with 64.45 fF
+# against the macro's 64 fF.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,6 +59,7 @@ proc pack_rows {entries x_min x_max first_y step rows} {
 }
 
 set buffered 0
+set buffered_outputs 0
 set moved 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -101,12 +107,25 @@ foreach macro [$block getInsts] {
       }
     }
   }
-  if {![llength $pins]} {
+  # data outputs with loads
+  set outputs {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lappend outputs [list $iterm $x $y]
+  }
+  if {![llength $pins] && ![llength $outputs]} {
     continue
   }
 
   # the pins stand on the edge that faces the core
-  set ys [lmap pin $pins {lindex $pin 2}]
+  set ys [lmap pin [concat $pins $outputs] {lindex $pin 2}]
   set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
   if {abs($mean_y - [$box yMin]) < abs($mean_y - [$box yMax])} {
     set step [expr {-$row}]
@@ -132,6 +151,21 @@ foreach macro [$block getInsts] {
     [$buffer findITerm X] connect $net
     lappend entries [list $x [list $buffer]]
   }
+  # A buffer at each data output, in the same rows: the pin then drives a
+  # short wire, and the buffer the net to its loads, which repair can size.
+  foreach pin $outputs {
+    lassign $pin iterm x y
+    set name "sram_pin_[incr buffered]"
+    set buffer [odb::dbInst_create $block $pin_buffer "${name}_buf"]
+    set net [odb::dbNet_create $block $name]
+    set load_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    lappend entries [list $x [list $buffer]]
+    incr buffered_outputs
+  }
   pack_rows $entries [$box xMin] [$box xMax] $first_y $step 2
 
   # the source registers, their data-input cells and buffers, two rows further out
@@ -148,7 +182,8 @@ foreach macro [$block getInsts] {
     incr moved [llength $cells]
   }
   pack_rows $entries [$box xMin] [$box xMax] [expr {$first_y + 2 * $step}] $step 10
-  puts "SRAM inputs: [$macro getName], [llength $pins] pins buffered, [dict size $sources] sources moved"
+  puts "SRAM pins: [$macro getName], [llength $pins] inputs and [llength $outputs] outputs buffered,\
+    [dict size $sources] sources moved"
 }
 global_connect
-puts "SRAM inputs: $buffered pin buffers, $moved cells moved to the pin edges"
+puts "SRAM pins: $buffered pin buffers ($buffered_outputs at outputs), $moved cells moved to the pin edges"
