@@ -456,3 +456,131 @@ The layout picture in ``routed.png`` is G6's, the run that passed sign-off. G7's
 corner, +0.183 ns) runs from ``u_sequencer.eval_slot[6]`` into the phase SRAM's write register
 ``u_ls.u_phase_ram.wdata_q[25]``, and its worst hold path (fast corner, +0.039 ns) from
 ``g_lane[1].u_lane.queue_entry[41]`` into ``u_writer.lane_first[1]``.
+
+Run G8
+------
+
+Two changes to the flow went into run G8 (flow ``311c187``), from G7's routed block:
+
+- Cause of the load miss. The resizer does not repair a net that a macro drives. Placement repair had put
+  long-wire buffers (``wireNNN``, ``sg13g2_buf_4``) on some read nets of G7's banks, but none on lane 1's
+  ``A_DOUT[31]``, so its read register stood 200 um west of the pin on a 234 um net. Every loaded SRAM data
+  output now drives only an ``sg13g2_buf_2`` in the pin-edge rows, at the pin, placed after global placement
+  with the input buffers (``flow/sram_pins.tcl``, which replaces ``flow/sram_inputs.tcl``): 296 loaded outputs
+  and 952 pin buffers in all. The buffer drives the net to the read register, which
+  repair sizes and buffers like any other. In G7 every read path had 1.35 ns or more of setup slack at the
+  slow corner (lane 1's ``A_DOUT[41]`` the least), so the buffer's delay costs no closure.
+- Why the ECO stage stopped. On G7's final block, loaded with the slow and fast views and G7's own
+  extraction, OpenSTA's ``max_capacitance_violation_count`` and ``report_check_types -max_capacitance
+  -violators`` gave no miss, while ``report_check_types -max_capacitance -verbose`` and
+  ``max_capacitance_check_slack`` gave ``A_DOUT[31]`` at 64.45 fF, 0.45 fF over its limit: the extraction
+  was the same as sign-off's, and the count was wrong. The ECO stage now reports and stops by the worst slew
+  and load slack and prints the counts beside them.
+
+G8 was built by ``make signoff`` on a clean checkout of ``311c187`` with ``build/`` linked to an empty cache
+folder, at 10 flow threads and 12 sign-off cores, from 13:02 to 14:39 (the flow 55 minutes, of which detailed
+route 16 and the ECO stage 24, the sign-off 35 minutes and our checks 7). Detailed route counted 16,850, 3,682
+and 2,950 violations in its first three passes and ended clean. The ECO stage needed one round:
+
+::
+
+    before   setup -0.211 ns, hold 0.030 ns, worst slew slack 0.184 ns, worst load slack 20.78 fF (counted misses: slew 0, load 0)
+    round 1: cells resized 20, cells added 52, nets rerouted 142
+    round 1  setup 0.403 ns, hold 0.030 ns, worst slew slack 0.286 ns, worst load slack 50.54 fF (counted misses: slew 0, load 0)
+
+Its sign-off failed only on the pending row itself:
+
+::
+
+    FAIL  electrical   19 of 20 items passed, 105 s
+            fail pending/*: nothing fails under the pending row marfik_cpi:electrical: remove the row
+    SIGNOFF FAIL marfik_cpi (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst SRAM output load fell from 64.45 fF (lane 1's ``A_DOUT[31]``, G7) to 13.46 fF (lane 1's
+``A_DOUT[18]``), setup was +0.417 ns and hold +0.030 ns, and every own check passed and failed on its spoiled
+input. The pending row was removed (``a434bb3``), and G9 built that commit again from a clean checkout.
+
+Run G9
+------
+
+Run G9 is the signed-off run: RTL ``8a88d81``, flow ``311c187`` with the empty pending list of ``a434bb3``,
+built by ``make signoff`` on a clean checkout with ``build/`` linked to an empty cache folder, at 10 flow
+threads and 12 sign-off cores, in about 1 hour 45 minutes (the flow 60 minutes). It repeated G8 exactly:
+the same ECO report line for line, and the same sign-off figures, own-check tables and lane densities (only
+the bench's run time and the GDS header's date differ). It ended
+
+::
+
+    SIGNOFF PASS marfik_cpi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check passed and failed on its spoiled input: scan shift through all 8 chains, the four-state
+simulation, the clock-tree report, the layer RC table within 1.6% of OpenRCX on Metal2 to Metal5 and within
+0.6% on Via1 to Via3 (``layer_rc_g9.csv``), and the stage slack within every margin
+(``stage_slack_g9.csv``).
+
+.. list-table:: Runs G7 and G9
+   :header-rows: 1
+
+   * - figure
+     - G7 (flow ``a031135``)
+     - G9 (flow ``311c187``)
+   * - sign-off
+     - ``SIGNOFF FAIL``, 28 passed, electrical failed
+     - ``SIGNOFF PASS``, 29 passed
+   * - setup, ``func``, slow corner
+     - +0.183 ns
+     - +0.417 ns
+   * - hold, both modes, fast corner
+     - +0.039 ns
+     - +0.030 ns (typical +0.099, slow +0.177)
+   * - worst SRAM output load (limit 64 fF)
+     - 64.45 fF, lane 1's ``A_DOUT[31]``
+     - 13.46 fF, lane 1's ``A_DOUT[18]``
+   * - worst slew, slow corner
+     - within
+     - 2.148 ns against 2.507 ns (``_238028_/B1``)
+   * - ECO stage
+     - two rounds, 30 resized, 64 added
+     - one round, 20 resized, 52 added, 142 nets rerouted
+   * - stage slack (margins 0.90, 0.60, 0.40, 0.60 ns)
+     - synthesis -0.823, placement -0.509, clock tree +0.028, global route -0.463 ns
+     - synthesis -0.860, placement -0.513, clock tree -0.009, global route -0.487 ns
+   * - placed cells, workload power, IR drop
+     - 87,357, 101.4 mW, 0.67%
+     - 87,608, 101.1 mW, 0.68%
+
+The worst setup path runs from the lane tree's sum register into the CORDIC's normalizer, +0.417 ns at the
+slow corner. Its first stage is an ``sg13g2_sdfrbpq_1`` driving 138 fF at a 0.87 ns slew, which is within
+every limit but costs about 0.5 ns, so a later ECO can size that register up if the path is needed. The worst
+hold path is a sequencer count into the CORDIC's tag register, +0.030 ns at the fast corner. From the
+sign-off's reports (``timing/func/slow_1p08V_125C/setup.rpt`` and ``timing/func/fast_1p32V_m40C/hold.rpt``),
+shortened:
+
+::
+
+    Startpoint: u_lane_tree.sum_q[17]$_DFF_PN0_
+    Endpoint: u_cordic.norm_y[15]$_DFF_PN0_
+                        0.0386    0.0036    2.7679 ^ u_lane_tree.sum_q[17]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         4  137.8369    0.8718    0.9247    3.6926 ^ u_lane_tree.sum_q[17]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         1    3.2266    0.1895    0.3129    4.0054 v _164405_/X (sg13g2_xor2_1)
+         ...
+         1   17.3098    0.2797    0.2600    8.7232 ^ _188345_/Y (sg13g2_xnor2_1)
+                        0.2797    0.0015    8.7247 ^ u_cordic.norm_y[15]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                  0.0485    9.5459   clock reconvergence pessimism
+                                 -0.4039    9.1421   library setup time
+                                            0.4174   slack (MET)
+
+    Startpoint: u_sequencer.sum_count[3]$_DFFE_PN0P_
+    Endpoint: u_cordic.tag[3]$_DFF_PN0_
+                        0.0169    0.0010    1.0672 ^ u_sequencer.sum_count[3]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+         2    8.1900    0.0295    0.1298    1.1970 v u_sequencer.sum_count[3]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+         3   16.2425    0.0491    0.0454    1.2424 ^ _213957_/Y (sg13g2_inv_1)
+         1    6.1754    0.0358    0.0550    1.2974 v _213961_/Y (sg13g2_o21ai_1)
+                        0.0358    0.0004    1.2978 v u_cordic.tag[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                  0.0500    1.3660   clock uncertainty
+                                 -0.0985    1.2676   library hold time
+                                            0.0302   slack (MET)
+
+Left open on G9: the ECO stage reroutes the whole block in each round, where only the touched nets need it,
+and the global-route estimate stays about 0.5 ns pessimistic at placement and global route against
+sign-off (the Stage margins document). The layout picture in ``routed.png`` is G9's.

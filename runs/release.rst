@@ -1,3 +1,57 @@
+Release 1.1
+===========
+
+Release 1.1 of ``marfik_cpi`` is run G9 (RTL ``8a88d81``, flow ``311c187``, pending list ``a434bb3``), and
+it is signed off. ``make signoff`` built it on a clean checkout with ``build/`` linked to an empty cache folder,
+at 10 flow threads and 12 sign-off cores, and ended in ``SIGNOFF PASS marfik_cpi: 29 passed`` with every own
+check passing and failing on its spoiled input (``closure.rst``). On the same build,
+``signoff run signoff/marfik_cpi.toml --release -j 12 --out build/signoff/release`` then ended
+
+::
+
+    SIGNOFF PASS marfik_cpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` and ``make check-views`` wrote and checked the views from G9's routed database and its
+sign-off extraction. Every model arc agrees with static timing of the routed block within the check's
+tolerance:
+
+.. list-table:: View check of run G9, model minus static timing
+   :header-rows: 1
+
+   * - corner
+     - arc
+     - ports
+     - worst difference
+     - tolerance
+   * - slow
+     - setup, hold
+     - 84
+     - 0.0 ps
+     - 2 ps
+   * - slow
+     - clock to output
+     - 142
+     - -11.6 ps (``result_data[43]``)
+     - 15 ps
+   * - fast
+     - setup, hold
+     - 84
+     - 0.0 ps
+     - 2 ps
+   * - fast
+     - clock to output
+     - 142
+     - -9.6 ps (``result_data[4]``)
+     - 15 ps
+
+With the ``pilot_i[0]`` setup arc moved by 50 ps in a copy of the slow model, the check fails on that arc
+alone, as it must. Figures for integration are in the integration notes, all from G9.
+
+Not run or not judged on this release: the kit's extra DRC rules and the density check, which sign-off leaves
+out for a release of over 10,000 cells; anything inside the SRAM macros, which LVS and DRC read as the kit's
+black boxes; OCV in the hand-off timing models, which carry no derates. Five mutants survive the bench
+(93.3% of all mutants and 85% of the control mutants are caught), which the sign-off's mutant check accepts.
+
 Release 1.0
 ===========
 

@@ -174,7 +174,25 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 0 (router), DRC pass, antenna 0
      - 2359 x 1179 um, 64.4%
+   * - G8
+     - ``8a88d81`` (flow ``311c187``)
+     - GDS, full sign-off (``make signoff``), fail only on the pending row, which no longer failed; every own check passed
+     - +0.417
+     - 0
+     - +0.030
+     - 0
+     - 0 (router), DRC pass, antenna 0
+     - 2359 x 1179 um, 64.4%
+   * - G9
+     - ``8a88d81`` (flow ``311c187``, pending list ``a434bb3``)
+     - GDS, full sign-off (``make signoff``), ``SIGNOFF PASS``; every own check passed
+     - +0.417
+     - 0
+     - +0.030
+     - 0
+     - 0 (router), DRC pass, antenna 0
+     - 2359 x 1179 um, 64.4%
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6 and G7). ``signoff.csv`` holds the figures of G7's
-sign-off, written by ``signoff run --record`` from ``make signoff``.
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8 and G9). ``signoff.csv`` holds the figures of
+G9's sign-off, written by ``signoff run --record`` from ``make signoff``.
