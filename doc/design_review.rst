@@ -51,13 +51,14 @@ R16 come from a second reading of the plan.
      - A 170 um lane strip holds about 77,500 um2 after halos, less than a lane needs after scan and repair.
      - high
      - Lane regions are sized from the trial synthesis at about 70% local density.
-     - Closed without regions. Runs G1 to G7 place the lanes without regions at 53% starting utilization, and
+     - Closed without regions. Runs G1 to G9 place the lanes without regions at 53% starting utilization, and
        ``make lane-density`` measures each lane's cells on the placed database and the global-route usage over
-       them. In run G7 each lane's cells (112,700 to 123,500 um2,
+       them. In run G9, the signed-off run, each lane's cells (113,100 to 123,900 um2,
        with unnamed cells given to their neighbours' unit) spread over a box 52% to 55% full with all cells,
-       the 200 um strip along each bank's pin edge is 48% to 55% full, and global routing uses 87% to 89% of
-       Metal2 and 78% to 84% of Metal3 there (``runs/lane_density_g7.csv``). G4 and G6 gave the same within
-       one point (``runs/lane_density_g4.csv``). Global routing ends with no overflow, so the regions were not applied
+       the 200 um strip along each bank's pin edge is 49% to 56% full, and global routing uses 87% to 89% of
+       Metal2 and 77% to 84% of Metal3 there (``runs/lane_density_g9.csv``). G4, G6 and G7 gave the same within
+       one point (``runs/lane_density_g4.csv``, ``runs/lane_density_g7.csv``). Global routing ends with no
+       overflow, so the regions were not applied
    * - R6
      - The cell estimate left out most of the CORDIC and the estimator's multipliers.
      - medium
@@ -69,10 +70,10 @@ R16 come from a second reading of the plan.
      - medium
      - The SRAM clock pins are clocked about 0.7 ns ahead of the flops around them.
      - clock-tree record with the SRAM clock-pin arrivals against the register mean, and sign-off hold slack
-       at both corners: in runs G6 and G7, as in G4, the SRAM clock pins are 0.68 to 0.74 ns ahead of the
+       at both corners: in runs G6, G7 and G9, as in G4, the SRAM clock pins are 0.68 to 0.74 ns ahead of the
        register mean at the clock tree (``4_sram_clock.rpt``), the flow's constraints give them that lead as an
        ideal latency before the tree, and hold passes in both modes at every corner (+0.017 ns in G6, +0.039 ns
-       in G7, ``runs/closure.rst``)
+       in G7, +0.030 ns in G9, the signed-off run, ``runs/closure.rst``)
    * - R8
      - An APB reset during a weight write that the core holds clears request, address and data together, and
        the core writes zeros into a weight word that a core reset keeps.
@@ -128,9 +129,9 @@ R16 come from a second reading of the plan.
        macro's next sampling edge and the mixed address is never used.
      - ``test=reset_weights``; the race itself is not visible in RTL simulation. Sign-off's recovery and
        removal checks time the enable register's reset, and ``scripts/reset_checks.tcl`` reports them on the
-       signed-off layout: in run G6, the run that passed sign-off, the weight SRAM's enable register
-       (``u_ls.u_weight_ram.enable_q``) has +3.093 ns of recovery and +3.118 ns of removal slack at the slow
-       corner, +5.431 and +1.166 ns at the fast (G4: +3.113, +3.099, +5.440 and +1.157 ns)
+       signed-off layout: in run G9, the signed-off run, the weight SRAM's enable register
+       (``u_ls.u_weight_ram.enable_q``) has +2.581 ns of recovery and +3.591 ns of removal slack at the slow
+       corner, +5.262 and +1.326 ns at the fast (G6: +3.093, +3.118, +5.431 and +1.166 ns)
    * - R15
      - A core reset from 4 to 14 ns between two APB edges is never sampled by the APB domain, the core ignores
        the still-high request, and ``apb_pready`` stays low for ever.

@@ -8,7 +8,7 @@ the registers and the two loadable SRAMs from the north edge, where the clock, r
 What is seen at the ports and registers is in the interface specification. These notes cover what the chip
 team needs to place, power, clock, constrain and test the block.
 
-Every figure here is from run G7, the latest full build, and each table that holds one says so. Its sign-off
+Every figure here is from run G9, the signed-off build, and each table that holds one says so. Its sign-off
 verdict and what no check judged are given under Not judged. Limits that come from the specification are
 called the specification's.
 
@@ -18,21 +18,21 @@ Outline and pins
 The block is placed in R0, so that the pilot port faces west and the result port east as the
 specification requires.
 
-.. list-table:: Outline, run G7
+.. list-table:: Outline, run G9
    :header-rows: 1
 
    * - item
-     - run G7
+     - run G9
    * - outline
      - 2358.72 x 1179.36 um (2.782 mm2), origin at the lower left corner
    * - core, where the rows lie
      - x 10.08 to 2348.64 um, y 7.56 to 1171.80 um
    * - contents
-     - 87,357 standard cells (8,265 of them flops) and six SRAM macros of 0.427 mm2
+     - 87,608 standard cells (8,265 of them flops) and six SRAM macros of 0.427 mm2
    * - utilization
      - 53.5% at the floorplan, 64.4% after routing
 
-.. list-table:: Signal pins, run G7
+.. list-table:: Signal pins, run G9
    :header-rows: 1
 
    * - edge
@@ -61,13 +61,13 @@ chosen by the pin placer and can change between runs, so the top must route to t
 run and not to these coordinates.
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so nothing of the chip is
-routed across the block. In run G7 the obstruction leaves open a strip 6.93 um deep along the south edge,
+routed across the block. In run G9 the obstruction leaves open a strip 6.93 um deep along the south edge,
 where the block has no shapes. Inside the block every SRAM has a keep-out of 10 um (8 um on its pin edge), and
-these keep-outs need nothing from the chip. Every driven SRAM input has its own ``sg13g2_buf_2`` in the first
-row outside the keep-out, at the pin, and the register behind it stands two rows further out (656 pin buffers
-in run G7). The west, east and north edges need a routing channel outside the outline for their 250 pins. No
-chip-level halo was assumed in the block's timing, but the port loads below only hold if the top's first cell
-sits near each pin.
+these keep-outs need nothing from the chip. Every driven SRAM input and every loaded SRAM data output has its
+own ``sg13g2_buf_2`` in the first rows outside the keep-out, at the pin, and the register behind an input
+stands two rows further out (952 pin buffers in run G9, 296 of them at data outputs). The west, east and north
+edges need a routing channel outside the outline for their 250 pins. No chip-level halo was assumed in the
+block's timing, but the port loads below only hold if the top's first cell sits near each pin.
 
 Power grid and IR drop
 ----------------------
@@ -78,7 +78,7 @@ the fast). The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are tied to ``VDD`` inside
 TopMetal1 and horizontal TopMetal2 stripes, and Metal5 stripes at a 15 um pitch join the SRAMs' Metal4
 supply pins to TopMetal1. The horizontal TopMetal2 stripes are the block's supply pins.
 
-.. list-table:: Supply pins, run G7
+.. list-table:: Supply pins, run G9
    :header-rows: 1
 
    * - item
@@ -109,15 +109,15 @@ to four times as much along its own length (a uniformly loaded strap drops I R /
 I R / 8 in its middle when fed at both). The straps alternate between ``VDD`` and ``VSS`` every 37.8 um, so
 it helps to place the block with these heights on the chip's own TopMetal2 pitch.
 
-Note that in run G7 the abstract's TopMetal2 obstruction also covers the 10.08 um between each strap end and
+Note that in run G9 the abstract's TopMetal2 obstruction also covers the 10.08 um between each strap end and
 the outline. A chip router will report the join there as a violation, so the join is drawn by the chip's
 grid script and checked by DRC and LVS on the merged layout.
 
 The specification's limit of 3% per rail covers the whole path from the chip's supply to every cell, so the
 block's drop and the chip grid's drop add. The block's own share was analysed statically at 1.20 V with the
-workload power of 101.4 mW (see Power) and ideal supplies at the feed points.
+workload power of 101.1 mW (see Power) and ideal supplies at the feed points.
 
-.. list-table:: Static IR drop, run G7
+.. list-table:: Static IR drop, run G9
    :header-rows: 1
 
    * - rail
@@ -126,20 +126,20 @@ workload power of 101.4 mW (see Power) and ideal supplies at the feed points.
      - left to the chip grid of the 36 mV (3%)
      - worst point
    * - ``VDD``
-     - 8.09 mV
-     - 0.67%
-     - 27.9 mV (2.33%)
-     - x 1142, y 737 um
+     - 8.15 mV
+     - 0.68%
+     - 27.8 mV (2.32%)
+     - x 1209, y 646 um
    * - ``VSS``
-     - 7.92 mV
-     - 0.66%
-     - 28.1 mV (2.34%)
-     - x 1343, y 408 um
+     - 8.00 mV
+     - 0.67%
+     - 28.0 mV (2.33%)
+     - x 1269, y 424 um
 
 Both worst points lie in the middle band of the block, as expected with both ends fed, and both at buffers
-of the ``core_clk`` tree. The block draws about 84 mA at 1.20 V (run G7), so about 2.8 mA enters at each
-``VDD`` feed point on average. The largest current in one segment of the block's grid is 3.89 mA on ``VDD``
-and 3.30 mA on ``VSS`` (run G7).
+of the ``core_clk`` tree. The block draws about 84 mA at 1.20 V (run G9), so about 2.8 mA enters at each
+``VDD`` feed point on average. The largest current in one segment of the block's grid is 3.87 mA on ``VDD``
+and 3.29 mA on ``VSS`` (run G9).
 
 Clocks
 ------
@@ -154,7 +154,7 @@ Insertion delay below is the mean arrival at the clock's registers, counted from
 skew is the spread from the earliest to the latest register. The last column is the largest distance of a
 register behind a port from that mean, which the port budgets already include.
 
-.. list-table:: Clock insertion delay and skew, run G7
+.. list-table:: Clock insertion delay and skew, run G9
    :header-rows: 1
 
    * - clock
@@ -166,62 +166,62 @@ register behind a port from that mean, which the port budgets already include.
      - port registers from the mean (ns)
    * - ``core_clk``
      - slow, 1.08 V, 125 C
-     - 2.601
-     - 2.442
-     - 2.799
-     - 0.357
-     - 0.168
+     - 2.612
+     - 2.440
+     - 2.798
+     - 0.358
+     - 0.164
    * - ``core_clk``
      - typical, 1.20 V, 25 C
-     - 1.652
-     - 1.546
-     - 1.799
-     - 0.253
-     - 0.131
+     - 1.665
+     - 1.556
+     - 1.808
+     - 0.252
+     - 0.102
    * - ``core_clk``
      - fast, 1.32 V, -40 C
-     - 1.132
-     - 1.039
-     - 1.256
-     - 0.216
-     - 0.116
+     - 1.145
+     - 1.055
+     - 1.260
+     - 0.205
+     - 0.084
    * - ``apb_pclk``
      - slow, 1.08 V, 125 C
-     - 0.437
-     - 0.430
-     - 0.441
-     - 0.011
-     - 0.007
+     - 0.436
+     - 0.428
+     - 0.442
+     - 0.014
+     - 0.008
    * - ``apb_pclk``
      - typical, 1.20 V, 25 C
-     - 0.278
-     - 0.270
-     - 0.282
-     - 0.012
+     - 0.277
+     - 0.269
+     - 0.283
+     - 0.014
      - 0.008
    * - ``apb_pclk``
      - fast, 1.32 V, -40 C
      - 0.189
-     - 0.182
-     - 0.193
-     - 0.012
-     - 0.008
+     - 0.181
+     - 0.195
+     - 0.014
+     - 0.007
 
-Every figure of the table was read from run G7's routed database as signed off, with the sign-off's
+Every figure of the table was read from run G9's routed database as signed off, with the sign-off's
 extraction and constraints at each corner and no derates, so the insertion delay is the mean arrival that
-the sign-off measures. The clock slew at the register pins is at most 40.5 ps at the typical
-corner (run G7), against the specification's 150 ps. In run G7's slow Liberty model ``core_clk`` presents
+the sign-off measures. The clock slew at the register pins is at most 33.6 ps at the typical
+corner (run G9), against the specification's 150 ps. In run G9's slow Liberty model ``core_clk`` presents
 0.177 pF at its pin and ``apb_pclk`` 0.026 pF. The block was timed with every input, clocks included,
 driven by an ``sg13g2_buf_4`` with an ideal input edge.
 
 The SRAM clock pins hang on earlier nets of the ``core_clk`` tree, so that the macros are clocked ahead of
 the flops around them. The lead gives the macros' data and mask inputs their hold time (about 1.1 ns at the
 slow corner) and gives the read path the same time. It needs nothing from the top, and sign-off checks setup
-and hold at the macro pins at every corner. The tree was built for a lead of 0.7 ns on estimated wires (0.682
-to 0.735 ns in run G7's clock-tree report). Because the lead is a delay, it shrinks with the rest of the tree
+and hold at the macro pins at every corner. The tree was built for a lead of 0.7 ns on estimated wires (0.683
+to 0.738 ns in run G9's clock-tree report). Because the lead is a delay, it shrinks with the rest of the tree
 at the fast corner.
 
-.. list-table:: SRAM clock lead, run G7
+.. list-table:: SRAM clock lead, run G9
    :header-rows: 1
 
    * - corner
@@ -229,17 +229,17 @@ at the fast corner.
      - register mean (ns)
      - lead (ns)
    * - slow
-     - 1.750 to 1.804
-     - 2.601
-     - 0.80 to 0.85
+     - 1.720 to 1.812
+     - 2.612
+     - 0.80 to 0.89
    * - typical
-     - 1.102 to 1.146
-     - 1.652
-     - 0.51 to 0.55
+     - 1.079 to 1.160
+     - 1.665
+     - 0.50 to 0.59
    * - fast
-     - 0.753 to 0.795
-     - 1.132
-     - 0.34 to 0.38
+     - 0.737 to 0.811
+     - 1.145
+     - 0.33 to 0.41
 
 Port budgets
 ------------
@@ -328,10 +328,10 @@ clock-to-output and the wire to the west edge may take 2.9 ns at the slow corner
 4.03 ns (7.142 - 2.9 - 0.21 ns) for its path to the port register.
 
 The top should therefore clock the registers next to the block at the block's insertion delay after its
-``core_clk`` pin, that is about 2.60 ns later than the pin at the slow corner, 1.65 ns at the typical and
-1.13 ns at the fast (run G7). The Liberty models carry this as the minimum and maximum clock tree path of
+``core_clk`` pin, that is about 2.61 ns later than the pin at the slow corner, 1.67 ns at the typical and
+1.15 ns at the fast (run G9). The Liberty models carry this as the minimum and maximum clock tree path of
 each clock. A top that treats the block's clock pin as an ordinary sink sees large hold requirements at the
-inputs. For example, run G7's slow model asks for 1.31 ns of hold on ``pilot_valid`` after ``core_clk`` at
+inputs. For example, run G9's slow model asks for 1.31 ns of hold on ``pilot_valid`` after ``core_clk`` at
 the pin.
 
 Resets
@@ -395,14 +395,14 @@ Scan
 
 Scan is full, and no chain crosses between the clock domains.
 
-.. list-table:: Scan, run G7
+.. list-table:: Scan, run G9
    :header-rows: 1
 
    * - item
      - value
    * - chains
      - 8, chains 0 to 6 on ``core_clk`` and chain 7 on ``apb_pclk``
-   * - chain lengths (run G7)
+   * - chain lengths (run G9)
      - 1,168 flops on chains 0 to 5, 1,166 on chain 6 and 91 on chain 7, 8,265 in all
    * - ``scan_en``
      - 1 to shift, when every scan flop takes its chain input. 0 in functional operation.
@@ -410,11 +410,11 @@ Scan is full, and no chain crosses between the clock domains.
      - 1 throughout test. 0 in functional operation.
    * - shift rate
      - 25 MHz (40 ns) on both clocks
-   * - one chain load (run G7)
+   * - one chain load (run G9)
      - 1,168 shift cycles, 46.7 us at 25 MHz
    * - resets while shifting
      - held high
-   * - check of run G7
+   * - check of run G9
      - every chain shifts a pattern through on the final netlist (``make scan-shift``), and a chain cut at
        flop 584 of chain 3 fails
 
@@ -426,29 +426,29 @@ their outputs keep whatever they last read, and the registers that capture them 
 Power
 -----
 
-.. list-table:: Workload power at the typical corner, run G7
+.. list-table:: Workload power at the typical corner, run G9
    :header-rows: 1
 
    * - figure
-     - run G7
+     - run G9
    * - total
-     - 101.4 mW
+     - 101.1 mW
    * - internal, switching, leakage
-     - 79.3 mW, 22.1 mW, 0.02 mW
+     - 79.1 mW, 22.0 mW, 0.02 mW
    * - clock network
-     - 46.1 mW
+     - 45.8 mW
    * - registers
      - 37.0 mW
    * - combinational logic
-     - 9.4 mW
+     - 9.5 mW
    * - SRAM macros
-     - 8.9 mW
+     - 8.8 mW
    * - supply current at 1.20 V
      - 84 mA
 
 The figure is for the typical corner (1.20 V, 25 C) with the typical extraction. Its activity comes from the
 testbench's workload run (``test=workload``, seed 1) over 856 us, about 119,900 ``core_clk`` cycles in run
-G7's sign-off. That run offers 140 blocks of 36 symbols back to back at a block period of 760 core cycles, the
+G9's sign-off. That run offers 140 blocks of 36 symbols back to back at a block period of 760 core cycles, the
 shortest period that the interface specification guarantees never to stall, after 518 configuration writes
 over APB, and takes the 420 records. The activity was annotated on every pin of the routed netlist. It comes
 from a simulation without cell delays, so glitch power is left out. A longer block period should give less,
@@ -491,8 +491,8 @@ Hand-off views
 Every view is made from the same routed database, and the SPEF views are the sign-off's own extraction. The
 kit's extraction rules are nominal only, so the slow and fast parasitics are the nominal extraction with its
 capacitance scaled by 1.12 and 0.88. Each Liberty model is written in a session of its own, because with both corners loaded the fast model
-took the slow clock-to-output and would hide hold misses at the top. In run G7, ``result_valid`` at the
-smallest load has a clock-to-output of 3.09 ns in the slow model and 1.34 ns in the fast one.
+took the slow clock-to-output and would hide hold misses at the top. In run G9, ``result_valid`` at the
+smallest load has a clock-to-output of 3.06 ns in the slow model and 1.34 ns in the fast one.
 
 .. list-table:: Hand-off views and where they hold
    :header-rows: 1
@@ -534,41 +534,36 @@ smallest load has a clock-to-output of 3.09 ns in the slow model and 1.34 ns in 
    * - resolved mean-arrival reference, per mode and corner
      - its own mode, with the reference pin chosen at the slow corner
      - The stand-alone SDCs keep ``-reference_pin`` on one leaf register clock pin and record the resolved
-       mean arrival in ``marfik_cpi.func.arrival.csv`` and ``marfik_cpi.shift.arrival.csv``. In run G7 the
-       ``core_clk`` mean is 2.6007 ns, with the reference pin
-       ``u_sequencer.u_model_eval.rate_rows_2[266]$_DFF_PN0_/CLK`` at 2.6007 ns, and the ``apb_pclk``
-       mean 0.4373 ns, in both modes. At the fast corner the reference pin need not sit at the mean. In run
-       G7 its pin arrived 10.5 ps before the ``core_clk`` mean there (in the sign-off's fast timing), so
-       that SDC is about 10 ps pessimistic on input hold and as much optimistic on output hold at the fast
-       corner.
+       mean arrival in ``marfik_cpi.func.arrival.csv`` and ``marfik_cpi.shift.arrival.csv``. In run G9 the
+       ``core_clk`` mean is 2.6116 ns, with the reference pin ``u_ls.corr_phase[20]$_DFF_PN0_/CLK`` at
+       2.6116 ns, and the ``apb_pclk`` mean 0.4356 ns, in both modes. At the fast corner the reference pin
+       need not sit at the mean. In run G9 its pin arrived 12.1 ps after the ``core_clk`` mean there (in the
+       sign-off's fast timing), so that SDC is about 12 ps optimistic on input hold and as much pessimistic
+       on output hold at the fast corner.
    * - view check tolerance
      - the slow and fast Liberty models
      - ``make check-views`` fails when a model arc lies more than 2 ps from static timing of the routed
-       block on a setup or hold arc, or more than 15 ps on a clock-to-output arc. On run G7 the worst
-       differences were 0.0 ps on setup and hold and -12.7 ps (slow) and -7.1 ps (fast) on clock-to-output.
+       block on a setup or hold arc, or more than 15 ps on a clock-to-output arc. On run G9 the worst
+       differences were 0.0 ps on setup and hold and -11.6 ps (slow) and -9.6 ps (fast) on clock-to-output.
 
 The Liberty models carry neither the block's derates nor its uncertainty. With the block's 5% derates, the
-hold requirement at an input is up to about 190 ps larger than the model's at the slow corner and 80 ps at
-the fast one (run G7, ``pilot_gap[15]`` and ``pilot_gap[8]``). Each model also carries only the late
-clock-to-output arc of an output, and with the derates the earliest change comes up to about 199 ps (slow)
-and 83 ps (fast) before it (run G7, ``pilot_ready``). The top must allow for both. The models have no arc
+hold requirement at an input is up to about 188 ps larger than the model's at the slow corner and 78 ps at
+the fast one (run G9, ``pilot_gap[15]`` at both corners). Each model also carries only the late
+clock-to-output arc of an output, and with the derates the earliest change comes up to about 198 ps (slow)
+and 83 ps (fast) before it (run G9, ``pilot_ready``). The top must allow for both. The models have no arc
 at ``apb_paddr[1:0]``, which reach no register in the block.
 
 The Liberty models carry timing only, so the top's power analysis takes the block's own figure or its netlist
 with the typical SPEF. There is no typical Liberty model and no model of the shift mode. Timing in the shift
-mode at the top uses the netlist, the SPEF and the ``shift`` constraints. For run G7 every view was written
+mode at the top uses the netlist, the SPEF and the ``shift`` constraints. For run G9 every view was written
 by ``make handoff`` from the database and extraction of its sign-off, and ``make check-views`` found no arc
 of either model outside its tolerance.
 
 Not judged
 ----------
 
-Run G7 is not signed off. Its sign-off fails on one check alone, the capacitance at the slow corner in both
-modes, where the data output ``A_DOUT[31]`` of lane 1's bank drives 64.45 fF against the 64 fF that the
-macro's slow Liberty model allows (after the ECO stage's second round had routed the block again). Every
-other check passed, setup (+0.183 ns) and hold (+0.039 ns) among them. This layout must therefore not be
-taped out. Run G6, built by the flow before the layer RC table was refitted, passed the same sign-off
-(setup +0.447 ns, hold +0.017 ns), and its figures are in the run records. The following were judged by no check on run G7:
+Run G9 is signed off. Its sign-off ended in SIGNOFF PASS with 29 checks passed and none failed, setup
+(+0.417 ns) and hold (+0.030 ns) among them. The following were judged by no check on run G9:
 
 - metal density, and the block's GDS contains no fill
 - the inside of the kit's SRAM macros, which DRC and LVS take as black boxes
@@ -578,3 +573,6 @@ taped out. Run G6, built by the flow before the layer RC table was refitted, pas
 - the scan path in equivalence, which compares only with ``scan_en`` and ``scan_mode`` at 0, and clock-domain
   crossings in the shift mode
 - power at the slow and fast corners, for other workloads, and glitch power
+- the hand-off timing models against the derated sign-off, since ``make check-views`` compares them with
+  static timing without derates or uncertainty, and the models carry no OCV
+- the kit's extra DRC rules, which the sign-off leaves out for a block of over 10,000 cells

@@ -270,6 +270,46 @@ G4, all fixed before it was built (``runs/stage_slack_g7.csv``):
 Every stage lies within its margin. Synthesis has 0.08 ns left and placement 0.09 ns, so a run whose ECO
 stage gains more than G7's would miss them again. No SRAM path is among the worst 1% at any stage of G7.
 
+Run G9
+------
+
+Run G9 is the signed-off run. Its flow differs from G7's only at the SRAM pins, where every loaded data
+output now drives a buffer at the pin edge, and the margins are those above, unchanged
+(``runs/stage_slack_g9.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G9 stage (ns)
+     - G9 sign-off (ns)
+     - G9 difference (ns)
+     - Margin (ns)
+   * - synthesis
+     - -0.245
+     - 0.615
+     - -0.860
+     - 0.90
+   * - placement
+     - 0.102
+     - 0.615
+     - -0.513
+     - 0.60
+   * - clock tree
+     - 0.605
+     - 0.615
+     - -0.009
+     - 0.40
+   * - global route
+     - 0.128
+     - 0.615
+     - -0.487
+     - 0.60
+
+Every stage lies within its margin. The sign-off mean of the worst 1% rose by 0.04 ns from G7, because the ECO
+stage ended after one round at +0.403 ns where G7's second round had ended at +0.182 ns, and synthesis is now
+0.04 ns inside its margin. No SRAM path is among the worst 1% at any stage.
+
 Margins
 -------
 

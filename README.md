@@ -6,62 +6,58 @@ second-order phase model (phase, frequency and Doppler rate), turns the block su
 vectoring CORDIC, and refines the model by a least-squares fit over the last 56 blocks, which it keeps in
 SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, on IHP SG13G2 at 140 MHz.
 
-<img src="runs/routed.png" alt="routed layout of run G6" width="480">
+<img src="runs/routed.png" alt="routed layout of run G9" width="480">
 
-**Status: not signed off.** Two full builds, each one `make signoff` on a clean checkout, stand closest
-(`runs/closure.rst`):
+**Status: signed off.** Run G9 (RTL `8a88d81`, flow `311c187`, pending list `a434bb3`), built by one `make
+signoff` on a clean checkout, ends in `SIGNOFF PASS marfik_cpi: 29 passed`, and every one of our own checks
+passes and fails on its spoiled input (`runs/closure.rst`). Setup is +0.417 ns and hold +0.030 ns, with no
+slew, load or fanout miss, no router violation, no DRC marker and no antenna miss. `signoff/pending` holds
+no item.
 
-- Run G6 (RTL `8a88d81`, flow `3cd3472`) ends in `SIGNOFF PASS marfik_cpi: 29 passed`, with setup at
-  +0.447 ns, hold at +0.017 ns, no DRC marker, no router violation and no antenna miss. Two of our own checks
-  fail on it: the layer RC table reads Metal4 capacitance 5.4% below extraction (the limit is 5%), and the
-  stage-slack check could not run (its reference session read the port budgets against another register).
-  With that session corrected, G6's placement stage reads 0.537 ns from sign-off against its margin of
-  0.50 ns.
-- Run G7 (flow `a031135`, this commit's flow) has the table refitted to G6, the corrected stage-slack check
-  and the stage margins from runs G3 and G4. Every own check passes and fails on its spoiled input, and
-  sign-off passes 28 checks, but ends in `SIGNOFF FAIL` on one item. The read data output
-  `A_DOUT[31]` of lane 1's pilot-store bank drives 64.45 fF against the macro's 64 fF at the slow corner,
-  because the ECO stage stops its rounds at the bare limit. This miss is the one row of `signoff/pending`.
-  Its fix (ECO rounds until no load is within the repair margin, read registers at the SRAM pin edge) has
-  not been run.
+Run G7 had failed on one SRAM output load (lane 1's `A_DOUT[31]`, 64.45 fF against the macro's 64 fF), since
+the resizer does not repair a net that a macro drives. Every loaded SRAM data output now drives a buffer at
+the pin edge, and the worst SRAM output load of G9 is 13.46 fF. The layout picture is G9's.
 
-The layout picture is G6's, the run that passed sign-off.
+Known weaknesses: five bench mutants survive on G9's sign-off (three in the lanes' `lane_busy` logic, one
+in the lane clock gate's enable, one in the live-store write hold of `cpi_ls`), which the sign-off's mutant bar
+accepts (93.3% caught) but which have no better test yet. The ECO stage reroutes the whole block in each
+round. What no check judged is listed in the integration notes.
 
 ## Targets and measured results
 
-Every figure is from run G7 (RTL `8a88d81`, flow `a031135`), built and judged by one `make signoff`
-on a clean checkout, unless the source column says otherwise.
+Every figure is from run G9 (RTL `8a88d81`, flow `311c187`), built and judged by one `make signoff` on a
+clean checkout, unless the source column says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 140 MHz (7.142 ns), setup uncertainty 0.21 ns | +0.183 ns, func mode (G6: +0.447 ns) | run G7 sign-off |
-| hold, every corner | 50 ps uncertainty, no miss | +0.039 ns, worst of both modes at the fast corner (G6: +0.017 ns) | run G7 sign-off |
-| APB clock | 50 MHz, 9 ns of the period outside | no APB path fails | run G7 sign-off |
-| scan shift | 25 MHz, both clocks | 8 chains (1,166 to 1,168 flops, and 91) shift a pattern on the final netlist | run G7 |
-| SRAM clock lead (review R7) | about 0.7 ns ahead of the registers | 0.68 to 0.74 ns at the clock tree | run G7, `4_sram_clock.rpt` |
-| slew, load and fanout | Liberty and SDC limits, fanout 8 | one load miss, `A_DOUT[31]` of lane 1's bank at 64.45 fF against 64 fF (open); G6 no miss | run G7 sign-off |
-| antenna ratio | the kit's rules | no net over | run G7 sign-off |
-| live update | at most 24 core cycles | 24 cycles | bench `test=workload`, run G7 sign-off |
-| pass time | 2016 / LANES cycles | 504 cycles at 4 lanes | bench `test=workload`, run G7 sign-off |
-| outline | 2:1, long side east-west, at most 2,790,000 um2 | 2358.72 x 1179.36 um (2,781,780 um2) | run G7 |
-| starting utilization | 53% | 53% at the floorplan, 64.4% after routing | run G7 |
-| pin sides | pilot west, results east, APB and scan north | floorplan check passes | run G7 |
-| routing layers | signals Metal2 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no overflow, no router violation and no DRC marker | run G7 sign-off |
-| static IR drop | within 3% per rail | 0.67% | run G7 sign-off |
-| power | (workload) | 101.4 mW | run G7 sign-off |
-| layer RC against OpenRCX | within 5% per layer on this block | within 1.6% on Metal2 to Metal5 (G6: Metal4 C -5.4%, a miss) | run G7, `runs/layer_rc_g7.csv` |
-| stage slack against sign-off | each stage within its margin | synthesis -0.823 (0.90), placement -0.509 (0.60), clock tree +0.028 (0.40), global route -0.463 ns (0.60) | run G7, `runs/stage_slack_g7.csv` |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches | run G7 sign-off |
-| size | about 31,000 instances (estimate) | 154,842 synthesized cells with buffers; 8,265 flops and 87,357 placed cells | run G7 sign-off |
-| CI time | about 20 minutes | 7 min 45 s for `.ci/run` on a clean clone at `a031135` (8 min 35 s at `3cd3472` beside a sign-off run) | `.ci/run`, 15-core machine |
+| core clock, slow corner with OCV | 140 MHz (7.142 ns), setup uncertainty 0.21 ns | +0.417 ns, func mode | run G9 sign-off |
+| hold, every corner | 50 ps uncertainty, no miss | +0.030 ns, worst of both modes at the fast corner (+0.099 typical, +0.177 slow) | run G9 sign-off |
+| APB clock | 50 MHz, 9 ns of the period outside | no APB path fails | run G9 sign-off |
+| scan shift | 25 MHz, both clocks | 8 chains (1,166 to 1,168 flops, and 91) shift a pattern on the final netlist | run G9 |
+| SRAM clock lead (review R7) | about 0.7 ns ahead of the registers | 0.68 to 0.74 ns at the clock tree | run G9, `4_sram_clock.rpt` |
+| slew, load and fanout | Liberty and SDC limits, fanout 8 | no miss; worst load 13.46 fF of 64 (lane 1's `A_DOUT[18]`), worst slew 2.148 of 2.507 ns, fanout 8 of 8 | run G9 sign-off |
+| antenna ratio | the kit's rules | no net over | run G9 sign-off |
+| live update | at most 24 core cycles | 24 cycles | bench `test=workload`, run G9 sign-off |
+| pass time | 2016 / LANES cycles | 504 cycles at 4 lanes | bench `test=workload`, run G9 sign-off |
+| outline | 2:1, long side east-west, at most 2,790,000 um2 | 2358.72 x 1179.36 um (2,781,780 um2) | run G9 |
+| starting utilization | 53% | 53% at the floorplan, 64.4% after routing | run G9 |
+| pin sides | pilot west, results east, APB and scan north | floorplan check passes | run G9 |
+| routing layers | signals Metal2 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no overflow, no router violation and no DRC marker | run G9 sign-off |
+| static IR drop | within 3% per rail | 0.68% | run G9 sign-off |
+| power | (workload) | 101.1 mW | run G9 sign-off |
+| layer RC against OpenRCX | within 5% per layer on this block | within 1.6% on Metal2 to Metal5 and their vias | run G9, `runs/layer_rc_g9.csv` |
+| stage slack against sign-off | each stage within its margin | synthesis -0.860 (0.90), placement -0.513 (0.60), clock tree -0.009 (0.40), global route -0.487 ns (0.60) | run G9, `runs/stage_slack_g9.csv` |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches | run G9 sign-off |
+| size | about 31,000 instances (estimate) | 154,842 synthesized cells with buffers; 8,265 flops and 87,608 placed cells | run G9 sign-off |
+| CI time | about 20 minutes | CI_TIME | `.ci/run`, 15-core machine |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run G4 (`runs/release.rst`), which is not signed off and must not be taped out. Its hand-off
-views were written by `make handoff` and checked by `make check-views`. No later run has been released. The
-chip team's notes are in `doc/integration.rst`. `make handoff` writes the views into `build/handoff` (GDS,
-abstract LEF, netlists, SPEF at three corners, an SDC a mode and a timing model a corner), and `make
-check-views` checks them against each other and the routed block.
+Release 1.1 is run G9 (`runs/release.rst`), signed off by `make signoff` and by `signoff run --release`
+(`SIGNOFF PASS marfik_cpi: 30 passed`). Release 1.0 was run G4, which was not signed off. The chip team's notes
+are in `doc/integration.rst`. `make handoff` writes the views into `build/handoff` (GDS, abstract LEF,
+netlists, SPEF at three corners, an SDC a mode and a timing model a corner), and `make check-views` checks
+them against each other and the routed block. On G9 the check passes, and fails on the spoiled model.
 
 Our own checks stand in where `signoff` judges nothing: scan shift through every chain, a four-state
 simulation of the final netlist, a clock-tree report, the layer RC and stage-slack correlations and the lane
