@@ -49,7 +49,7 @@ clean checkout, unless the source column says otherwise.
 | stage slack against sign-off | each stage within its margin | synthesis -0.860 (0.90), placement -0.513 (0.60), clock tree -0.009 (0.40), global route -0.487 ns (0.60) | run G9, `runs/stage_slack_g9.csv` |
 | coverage | 90% of lines and branches | 100% lines, 99.8% branches | run G9 sign-off |
 | size | about 31,000 instances (estimate) | 154,842 synthesized cells with buffers; 8,265 flops and 87,608 placed cells | run G9 sign-off |
-| CI time | about 20 minutes | CI_TIME | `.ci/run`, 15-core machine |
+| CI time | about 20 minutes | 8 min 43 s for `.ci/run` on a clean clone at `a434bb3` with an empty HOME (7 min 45 s at `a031135`) | `.ci/run`, 15-core machine |
 
 ## Release 1.1
 
