@@ -3,14 +3,15 @@ SHELL := /bin/bash
 CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases check-cases bench function early signoff own-checks scan-shift four-state \
+.PHONY: all test cases check-cases bench function lane-clock early signoff own-checks scan-shift four-state \
   clock-tree correlate-rc correlate-slack lane-density tech-setup clean
 
 all: flow-final
 
-# test command of the README and CI: the function checks and the flow up to
-# global placement run side by side, on 7 and 8 of the 15 cores
-test: check-cases
+# test command of the README and CI: the lane clock check, then the function
+# checks and the flow up to global placement side by side, on 7 and 8 of the
+# 15 cores
+test: check-cases lane-clock
 	$(MAKE) -j 2 function flow-ci SIGNOFF_CORES=7 FLOW_THREADS=8
 	$(MAKE) early
 
@@ -30,6 +31,13 @@ bench:
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# Each lane's gated clock against the specification's running and stopped edges, in every bench run on the
+# RTL. A design with one lane's gate held open must fail every run.
+LANE_CLOCK_JOBS ?= 4
+lane-clock:
+	python3 scripts/lane_clock.py --out build/lane_clock --jobs $(LANE_CLOCK_JOBS)
+	python3 scripts/lane_clock.py --out build/lane_clock_spoiled --jobs $(LANE_CLOCK_JOBS) --spoil
 
 early: flow-ci
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
