@@ -286,6 +286,33 @@ whose test enable is ``scan_mode``). A lane's clock runs during the live block a
 the live update to the drain, and the estimator's from the live update to the end of sweep 2. Between blocks
 they are stopped.
 
+A lane's clock runs while a block is open and while the sequence of a committed block is in its live update,
+pass start, pass or drain. It is stopped in sweeps 1 and 2, between sequences and during a core reset. The
+sequencer gives every lane this enable. A lane also opens its own gate while it has a model load or a symbol
+in flight, but every such cycle lies inside the running cycles. With edge ``A`` of ``core_clk`` accepting the
+start symbol that opens a block, and edge ``C`` accepting its 36th symbol, every lane's clock has these
+rising edges with 4 lanes.
+
+====================================================================  ============
+``core_clk`` rising edges                                             lane clock
+====================================================================  ============
+``A + 1`` to ``C``, while the block is open                           every edge
+``C + 1`` to ``C + 553``, live update to the end of the drain         every edge
+``C + 554`` to the edge that accepts the next start symbol            none
+in a core reset, and after it up to the first accepted start symbol   none
+any edge with ``scan_mode`` high                                      every edge
+====================================================================  ============
+
+Edge ``C + 553`` does not move with the window, the history or stalls on the result link. A start symbol that
+drops an open block opens the next one, so the clocks run on. Note that a block left open in mid-block (the
+matched filter stops, or CTRL.ENABLE is cleared) keeps all lane clocks running until it is committed or
+dropped.
+
+These edges are checked in RTL simulation only, by ``make lane-clock``, which counts each lane's gated clock
+at every ``core_clk`` edge of every testbench run (``tb/lane_clock_check.sv``). The testbench that sign-off
+runs sees only the ports, and a netlist keeps no name for a lane's clock, so the netlists rely on the
+sign-off's equivalence of netlist and RTL for their clock gating.
+
 Scan is full, with eight chains of core_clk flops (chains 0 to 6) and apb_pclk flops (chain 7), so no chain
 crosses domains. In test mode the SRAMs are disabled. Both modes, ``func`` and ``shift`` (both clocks at 40 ns,
 ``scan_en`` = 1, ``scan_mode`` = 1), are constrained.
