@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone. Each row below is a failing case
 that the review showed, the fix that is now in the specification, and the testbench run or run record that
 shows the fix. Bench runs are named by their plusargs (``test=NAME`` in ``tb/marfik_cpi_tb.sv``). Rows R12 to
-R16 come from a second reading of the plan.
+R16 come from a second reading of the plan. Rows R17 to R19 answer the mutants that the testbench leaves alive
+in the sign-off's mutant check, by the sign-off's mutant numbers.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,35 @@ R16 come from a second reading of the plan.
      - The window restarts when a gap exceeds ``P * (4 + N) / 4``, and the model is held until the window is
        full again.
      - ``test=malformed``: a long gap against the model, and the ERR_RESTART count
+   * - R17
+     - A lane's clock gate held open (mutants 5, 91 and 106, ``lane_busy`` of lanes 2, 0 and 3 stuck at 1)
+       clocks the lane in the sweeps, between sequences and in reset. Clocked then, the lane's registers keep
+       their values, except its copy of the broadcast model, which the next load replaces before it is used.
+       No port, register or record changes, so only power shows it.
+     - low
+     - The specification (Clock gating and scan) gives the ``core_clk`` edges at which each lane's clock must
+       run and must be stopped.
+     - ``make lane-clock``: every bench run on the RTL with each lane's gated clock counted at every edge.
+       Each of the three mutants, written into a copy of the RTL, fails all twelve runs. The testbench that
+       sign-off runs sees only the ports, so the three stay survivors there
+   * - R18
+     - Lane 0's ``symbol_valid`` left out of its own clock request (mutant 25) would stop the lane's clock
+       with a symbol in its symbol stage. A lane takes a symbol only while its block is open or its sequence
+       is in the live update, pass or drain, and the drain ends only after every lane's sum has passed the
+       tree and CORDIC. So the sequencer's enable is high in every cycle with ``symbol_valid`` set, the gate's
+       enable is unchanged in every cycle, and not even the lane's clock differs.
+     - none
+     - None needed.
+     - No test can fail on this mutant, which stays a survivor. ``make lane-clock`` checks on every run that no
+       lane holds a symbol while the sequencer's enable is low, the fact that the argument rests on
+   * - R19
+     - ``held_write`` raised in a sweep read cycle of the estimator (mutant 105, a constant inverted in the
+       ``sweep_read`` branch of ``cpi_ls``) would drop a residual waiting for the phase SRAM and pulse
+       ``pass_done``. Sweep reads come only in sweeps 1 and 2, after the drain has written the 56th and last
+       residual of the pass, and the CORDIC gives no residual until the next block's live update, so none is
+       waiting then. The sequencer reads ``pass_done`` only in the drain. The SRAM's pins, the held residual,
+       the sequence and every port are unchanged.
+     - none
+     - None needed.
+     - No test can fail on this mutant, which stays a survivor. ``make lane-clock`` checks on every run that no
+       sweep read meets a held residual or the pass or drain
