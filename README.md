@@ -18,10 +18,12 @@ Run G7 had failed on one SRAM output load (lane 1's `A_DOUT[31]`, 64.45 fF again
 the resizer does not repair a net that a macro drives. Every loaded SRAM data output now drives a buffer at
 the pin edge, and the worst SRAM output load of G9 is 13.46 fF. The layout picture is G9's.
 
-Known weaknesses: five bench mutants survive on G9's sign-off (three in the lanes' `lane_busy` logic, one
-in the lane clock gate's enable, one in the live-store write hold of `cpi_ls`), which the sign-off's mutant bar
-accepts (93.3% caught) but which have no better test yet. The ECO stage reroutes the whole block in each
-round. What no check judged is listed in the integration notes.
+Known weaknesses: five bench mutants survive on G9's sign-off, which the sign-off's mutant bar accepts (93.3%
+caught). Three of them (5, 91 and 106) hold a lane's clock gate open, which changes power and no port. `make
+lane-clock` fails on each of them, because it checks every lane's clock against the specification in every
+bench run on the RTL, but the testbench that sign-off runs sees only the ports. The other two (25 and 105)
+change nothing in any cycle that the design can reach (design review R18 and R19). The ECO stage reroutes the
+whole block in each round. What no check judged is listed in the integration notes.
 
 ## Targets and measured results
 
@@ -69,10 +71,10 @@ The test command, which CI runs, is
 
     make test
 
-It checks that the committed test cases are what the reference model gives, runs the sign-off command's
-`lock`, `design`, `bench`, `mutants` and `coverage` checks beside the flow through global placement with its
-constraint, grid and floorplan checks (7 and 8 of the machine's 15 cores), and then runs `signoff run
---early` on the placed database.
+It checks that the committed test cases are what the reference model gives and runs the lane clock check, then
+runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks beside the flow through
+global placement with its constraint, grid and floorplan checks (7 and 8 of the machine's 15 cores), and then
+runs `signoff run --early` on the placed database.
 
 | target | what it does |
 |---|---|
@@ -83,6 +85,7 @@ constraint, grid and floorplan checks (7 and 8 of the machine's 15 cores), and t
 | `make tech-setup` | the cell list, layer RC table and stage margins from the kit and the committed run tables |
 | `make flow-place`, `make flow-route`, `make flow-final` | the flow to a stage in `build/flow`; each stage runs again only when the content of its inputs changes |
 | `make cases`, `make bench` | regenerate `tests/cases/` from the model; run the bench |
+| `make lane-clock` | every bench run on the RTL with each lane's gated clock counted against the specification's running and stopped edges; a design with one lane's gate held open must fail |
 
 Tools: the installed `signoff` command, which the project needs and whose `SIGNOFF PASS` alone is sign-off,
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and
