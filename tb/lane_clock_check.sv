@@ -1,6 +1,4 @@
-// Lane clock gating against the specification, bound into marfik_cpi for RTL runs of the testbench.
-// It reads the lanes' gated clocks by name, which the sign-off's bench may not do and a netlist does not
-// keep, so scripts/lane_clock.py runs it beside the bench on the RTL only.
+// Lane clock gating against the specification, bound into marfik_cpi for RTL runs of the testbench
 module lane_clock_check
   import cpi_pkg::*;
 (
@@ -19,6 +17,8 @@ module lane_clock_check
   logic [LANES-1:0] lane_symbol;
   logic [LANES-1:0] lane_enable;
 
+  // The lanes' gated clocks are read by name, which the sign-off's testbench may not do and a netlist does
+  // not keep, so scripts/lane_clock.py runs this checker beside the testbench on the RTL only.
   for (genvar l = 0; l < LANES; l++) begin : g_tap
     assign lane_clock[l] = g_lane[l].u_lane.lane_clk;
     assign lane_symbol[l] = g_lane[l].u_lane.symbol_valid;
