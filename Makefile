@@ -4,7 +4,7 @@ CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test cases check-cases bench function lane-clock early signoff own-checks scan-shift four-state \
-  clock-tree correlate-rc correlate-slack lane-density tech-setup clean
+  clock-tree correlate-rc correlate-slack lane-density area-power tech-setup clean
 
 all: flow-final
 
@@ -57,7 +57,7 @@ signoff: flow-final
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack lane-density
+own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack lane-density area-power
 
 # each check also runs once on a spoiled input, where it must fail
 scan-shift: flow-final
@@ -101,6 +101,17 @@ lane-density: flow-final
 	mkdir -p $(OWN_OUT)
 	$(OPENROAD) -python scripts/lane_density.py --place $(FLOW_RESULTS)/3_place.odb \
 	  --route $(FLOW_RESULTS)/5_1_grt.odb --output $(OWN_OUT)/lane_density.csv
+
+# Cells, area, wire and workload power by unit and purpose, on the sign-off's
+# layout with its parasitics and activity; the power total must be the
+# sign-off's, and a buffer that no naming rule places must fail (status 1).
+# RUN names the run in the table's first line.
+area-power: flow-final
+	mkdir -p $(OWN_OUT)
+	$(OPENROAD) -python scripts/area_power.py --signoff $(SIGNOFF_OUT) --out $(OWN_OUT)/area_power \
+	  --output $(OWN_OUT)/area_power.csv $(if $(RUN),--run $(RUN))
+	$(OPENROAD) -python scripts/area_power.py --signoff $(SIGNOFF_OUT) --out $(OWN_OUT)/area_power \
+	  --output $(OWN_OUT)/area_power_spoiled.csv --spoil; test $$? -eq 1
 
 # the cell list, layer RC table and stage margins from the kit and the committed runs
 tech-setup:
