@@ -227,11 +227,20 @@ def attribute(cells):
         raise Misfit(f"{len(homeless)} cells reach no unit either way, such as {', '.join(sorted(homeless)[:3])}")
 
 
+def pin_point(iterm):
+    found, x, y = iterm.getAvgXY()
+    if found:
+        return x, y
+    box = iterm.getInst().getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
 def wire_lengths(block, cells):
-    """{(unit, purpose): routed length in um} of the signal and clock nets, each counted with the
-    cell that drives it (a net that a port drives, with the cell that it feeds)"""
+    """{(unit, purpose): [routed length, half-perimeter of the pins] in um} of the signal and clock
+    nets, each counted with the cell that drives it (a net that a port drives, with the cell that
+    it feeds)"""
     dbu = block.getDbUnitsPerMicron()
-    lengths = collections.Counter()
+    lengths = collections.defaultdict(lambda: [0.0, 0.0])
     unrouted = []
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
@@ -251,8 +260,15 @@ def wire_lengths(block, cells):
             owner = loads[0] if loads else None
         if owner is None:
             raise CannotRun(f"net {net.getName()} has wires but neither a driver nor a load")
+        points = [pin_point(iterm) for iterm in net.getITerms()]
+        points += [((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+                   for box in (bterm.getBBox() for bterm in net.getBTerms())]
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
         cell = cells[owner.replace("\\", "")]
-        lengths[(cell["unit"], cell["purpose"])] += wire.getLength() / dbu
+        entry = lengths[(cell["unit"], cell["purpose"])]
+        entry[0] += wire.getLength() / dbu
+        entry[1] += (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
     if unrouted:
         raise CannotRun(f"{len(unrouted)} connected nets have no wires, such as {unrouted[0]}: not a routed database")
     return lengths
@@ -312,7 +328,7 @@ def tables(cells, lengths, powers, shares):
             fill["area"] += cell["area"]
             continue
         row = rows.setdefault((cell["unit"], cell["purpose"]), {"cells": 0, "area": 0.0, "wire": 0.0,
-                                                                 "power": [0.0, 0.0, 0.0, 0.0],
+                                                                 "hpwl": 0.0, "power": [0.0, 0.0, 0.0, 0.0],
                                                                  "wire_switching": 0.0})
         row["cells"] += 1
         row["area"] += cell["area"]
@@ -320,10 +336,11 @@ def tables(cells, lengths, powers, shares):
             raise CannotRun(f"the power session gave no power for {name}")
         row["power"] = [total + part for total, part in zip(row["power"], powers[name])]
         row["wire_switching"] += powers[name][1] * shares.get(name, 0.0)
-    for key, length in lengths.items():
+    for key, (length, hpwl) in lengths.items():
         if key not in rows:
             raise CannotRun(f"wire of {key[0]} {key[1]} without a cell")
         rows[key]["wire"] += length
+        rows[key]["hpwl"] += hpwl
     return rows, fill
 
 
@@ -343,15 +360,16 @@ def print_tables(rows, fill, figures):
                "antenna": "diode"}
     print("Standard cells by unit and purpose (fill excluded), with their area and the wire of the nets they drive")
     print(f"{'unit':18s}" + "".join(f"{headers[p]:>9s}" for p in cell_purposes)
-          + f"{'cells':>9s}{'area um2':>11s}{'wire mm':>9s}")
+          + f"{'cells':>9s}{'area um2':>11s}{'wire mm':>9s}{'/hpwl':>7s}")
     for unit in units + [None]:
         std = [p for p in cell_purposes]
         line = f"{unit or 'all':18s}" + "".join(f"{total(unit, p):9d}" for p in std)
         cells = sum(total(unit, p) for p in std)
         area = sum(total(unit, p, field="area") for p in std)
-        wire = total(unit, field="wire") / 1e3
-        print(line + f"{cells:9d}{area:11.0f}{wire:9.1f}")
+        wire = total(unit, field="wire")
+        print(line + f"{cells:9d}{area:11.0f}{wire / 1e3:9.1f}{wire / total(unit, field='hpwl'):7.3f}")
     print(f"{'area um2':18s}" + "".join(f"{total(None, p, field='area'):9.0f}" for p in cell_purposes))
+    print("/hpwl: routed wire over the half-perimeter of each net's pins")
     print(f"excluded: {fill['cells']} fill cells, {fill['area']:.0f} um2; "
           f"{total(purpose='sram')} SRAM macros, {total(purpose='sram', field='area'):.0f} um2")
 
@@ -373,7 +391,7 @@ def print_tables(rows, fill, figures):
 
 
 def write_csv(path, rows, fill, args):
-    fields = ["unit", "purpose", "group", "cells", "area_um2", "wire_um", "internal_mw", "switching_mw",
+    fields = ["unit", "purpose", "group", "cells", "area_um2", "wire_um", "hpwl_um", "internal_mw", "switching_mw",
               "leakage_mw", "power_mw", "wire_switching_mw"]
     with open(path, "w", newline="") as stream:
         stream.write(f"# Generated by scripts/area_power.py on run {args.run}, from the sign-off's layout, "
@@ -384,8 +402,8 @@ def write_csv(path, rows, fill, args):
                                                                            PURPOSES.index(item[0][1]))):
             power = [f"{round(1e3 * value, 4) + 0.0:.4f}" for value in row["power"] + [row["wire_switching"]]]
             writer.writerow([unit, purpose, group_of(purpose), row["cells"], f"{row['area']:.1f}",
-                             f"{row['wire']:.0f}"] + power)
-        writer.writerow(["-", "fill", "-", fill["cells"], f"{fill['area']:.1f}", "", "", "", "", "", ""])
+                             f"{row['wire']:.0f}", f"{row['hpwl']:.0f}"] + power)
+        writer.writerow(["-", "fill", "-", fill["cells"], f"{fill['area']:.1f}"] + [""] * 7)
 
 
 # The power session repeats the sign-off's from what it keeps in its output
