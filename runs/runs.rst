@@ -194,5 +194,6 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 2359 x 1179 um, 64.4%
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8 and G9). ``signoff.csv`` holds the figures of
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8 and G9), ``area_power.rst`` (the area and
+power account of g10). ``signoff.csv`` holds the figures of
 G9's sign-off, written by ``signoff run --record`` from ``make signoff``.

@@ -62,8 +62,8 @@ netlists, SPEF at three corners, an SDC a mode and a timing model a corner), and
 them against each other and the routed block. On G9 the check passes, and fails on the spoiled model.
 
 Our own checks stand in where `signoff` judges nothing: scan shift through every chain, a four-state
-simulation of the final netlist, a clock-tree report, the layer RC and stage-slack correlations and the lane
-density. Each fails once on a spoiled input.
+simulation of the final netlist, a clock-tree report, the layer RC and stage-slack correlations, the lane
+density and the area and power account (`runs/area_power.rst`). Each fails once on a spoiled input.
 
 ## Using the repository
 
@@ -79,7 +79,8 @@ runs `signoff run --early` on the placed database.
 | target | what it does |
 |---|---|
 | `make signoff` | the flow from RTL to GDS with its ECO stage, the full `signoff run --record`, then our own checks |
-| `make own-checks` | scan-shift simulation, four-state simulation, clock-tree report, layer RC and stage-slack correlation, lane density; each check of ours also runs once on a spoiled input, where it must fail |
+| `make own-checks` | scan-shift simulation, four-state simulation, clock-tree report, layer RC and stage-slack correlation, lane density, area and power account; each check of ours also runs once on a spoiled input, where it must fail |
+| `make area-power` | standard cells, area, wire and workload power by unit and purpose (`runs/area_power.rst`), on the sign-off's layout with its extraction and activity; `RUN=name` names the run in the table |
 | `make handoff` | GDS, abstract LEF, netlists with and without physical cells, the signed-off SPEF at each corner, a stand-alone SDC a mode and a timing model a corner, in `build/handoff` |
 | `make check-views` | the hand-off views against each other and static timing of the routed block; a spoiled model must fail |
 | `make tech-setup` | the cell list, layer RC table and stage margins from the kit and the committed run tables |
