@@ -11,15 +11,15 @@ difference to expect on the release run. ``signoff run --only power`` on this da
 after its ECO stage: 101.124 mW).
 
 ``make area-power`` runs ``scripts/area_power.py`` on the sign-off's layout and writes ``area_power_g10.csv``.
-A unit is a top-level instance (``g_lane[N]`` for a lane). Registers, clock gates, macros and tie cells carry
-their unit in their names, and every other cell joins the unit that most of its loads belong to. Tree buffers
-whose loads lie in several units form the clock trunk. The purpose of a cell comes from its master and from
-the names that the flow gives what it inserts (``place*`` for the buffers that timing-driven global placement
-keeps from ``repair_design``, ``hold*``, ``clkbuf_*``, ``sram_pin_N_buf`` and so on). The script states every
-rule and stops on a cell that no rule places. Power is the sign-off's own power session repeated from what it
-keeps in its output folder (layout, typical extraction, port loads and the activity of every pin in the
-workload run), so the total and all four groups equal the sign-off's figures within 0.0001 mW. The script
-fails beyond 0.1%.
+A unit is a top-level instance (``g_lane[N]`` for a lane). Registers, clock gates, macros and most tie cells
+carry their unit in their names, and every other cell joins the unit that most of its loads belong to. Tree
+buffers whose loads lie in several units form the clock trunk. The purpose of a cell comes from its master and
+from the names that the flow gives what it inserts (``place*`` for the buffers that timing-driven global
+placement keeps from ``repair_design``, ``hold*``, ``clkbuf_*``, ``sram_pin_N_buf`` and so on). The script
+states every rule and stops on a cell that no rule places. Power is the sign-off's own power session repeated
+from what it keeps in its output folder (layout, typical extraction, port loads and the activity of every pin
+in the workload run), so the total and all four groups equal the sign-off's figures within 0.0001 mW. The
+script fails beyond 0.1%.
 
 Cells, area and power by purpose, run g10:
 
