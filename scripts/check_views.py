@@ -17,27 +17,66 @@ TOP = "marfik_cpi"
 MODES = ["func", "shift"]
 SPEF_CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C", "typ_1p20V_25C"]
 MODEL_CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+MODELS = ["early", "late"]
 SESSION_SECONDS = 1200
+SIGNOFF_SDC = Path("/opt/signoff/sdc.tcl")
 
-# How far a model arc may lie from static timing of the routed block. Setup
-# and hold come out of the same delay calculation and agree to the model's
-# five digits. Clock-to-output does not, because the model lumps the port net
-# into its pin capacitance and drops the net's resistance, which made it up
-# to 11 ps early on the longest result nets of run G3.
-TOLERANCE_NS = {"setup": 0.002, "hold": 0.002, "c2o": 0.015}
+# How far a model arc may be optimistic against derated static timing of the
+# routed block: a setup, hold or late clock-to-output arc below it, or an
+# early clock-to-output arc above it. The models are written from the same
+# timing, rounded outwards, and the sign-off's edges are points of their
+# tables, so only the five digits of those points are left.
+TOLERANCE_NS = 0.001
+
+# The reference pin of a port budget must arrive within this of the mean
+# arrival at the corner of its SDC.
+REFERENCE_TOLERANCE_NS = 0.0005
 
 # GDS and LEF share the 1 nm grid.
 OUTLINE_TOLERANCE_UM = 0.001
 
-# The interfaces whose arcs are compared: every port of theirs that the
-# functional SDC gives a delay.
-TIMED_PORTS = re.compile(r"^(pilot_|apb_|result_)")
+# The spoiled copy moves the fast corner's early clock-to-output of one output
+# late, and the slow corner's setup of one input early, well past the
+# tolerance. Each must be caught.
+SPOILS = [("fast_1p32V_m40C", "early", "pilot_ready", "c2o", 0.05),
+          ("slow_1p08V_125C", "late", "pilot_i[0]", "setup", -0.05)]
 
-# The spoiled copy moves one setup arc by this much, well past the tolerance.
-SPOIL_PORT = "pilot_i[0]"
-SPOIL_SHIFT_NS = 0.05
+# The stand-alone SDC of one mode and corner as delivered: the edges that its
+# driving cells give at the inputs, and the mean and reference arrivals.
+CONDITIONS = """\
+# @MODE@ at @CORNER@: the stand-alone constraints as delivered
+foreach lib {@LIBS@} {
+  read_liberty $lib
+}
+read_db {@ODB@}
+read_spef {@SPEF@}
+read_sdc {@SDC@}
+source {@HELPER@}
 
-TEMPLATE = """\
+set table [open {@TABLE@} w]
+foreach clock {@CLOCKS@} name {@REFERENCES@} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $name"
+  }
+  set mean [mean_clock_arrival $clock]
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  puts $table [join [list clock $clock $mean $arrival] "\\t"]
+}
+foreach port [all_inputs] {
+  set pin [sta::find_pin [get_full_name $port]]
+  puts $table [join [list edge [get_full_name $port] [get_property $pin slew_max_rise] \\
+    [get_property $pin slew_max_fall]] "\\t"]
+}
+puts $table done
+close $table
+"""
+
+# Port timing of the routed block as a timing model states it: port delays of
+# zero against the clock edge at the block's pin, the sign-off's edges at the
+# inputs without their drivers' delay, the SDC's loads and derates, and no
+# uncertainty.
+TIMING = """\
 # @CORNER@: port timing of the routed block, as a timing model takes it
 foreach lib {@LIBS@} {
   read_liberty $lib
@@ -64,8 +103,10 @@ dict for {master count} $used {
 puts $summary done
 close $summary
 
-# zero port delays, no derate and no uncertainty, as in the model
+# port delays, loads and edges
 @DELAYS@
+@EDGES@
+set_clock_uncertainty 0 [all_clocks]
 
 # whether a port has a path at all, since slack reads 0 without one
 set paths {}
@@ -93,11 +134,12 @@ set table [open {@TABLE@} w]
 foreach clock [all_clocks] {
   puts $table [join [list period [get_name $clock] [get_property $clock period]] "\\t"]
 }
-port_figures $table nominal $paths
-
-# the same with the SDC's derates, for the integration notes
-@DERATES@
 port_figures $table derated $paths
+
+# the same without derates, for the integration notes
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+port_figures $table nominal $paths
 puts $table done
 close $table
 """
@@ -219,18 +261,23 @@ def read_lef(path):
     return macro, size, pins
 
 
-# Liberty of write_timing_model, one statement a line
+# Liberty of the models, one statement a line
 GROUP = re.compile(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$')
 SIMPLE = re.compile(r"^(\w+)\s*:\s*(.*?)\s*;?$")
 COMPLEX = re.compile(r"^(\w+)\s*\((.*)\)\s*;?$")
+NUMBER = re.compile(r"-?[\d.]+(?:e-?\d+)?")
 
 
 def read_liberty(path):
     root = {"kind": "root", "name": "", "attributes": {}, "groups": []}
     stack = [root]
+    header = []
     for number, line in enumerate(read_text(path).splitlines(), 1):
         text = line.strip()
         if not text:
+            continue
+        if text.startswith("/*") and text.endswith("*/"):
+            header.append(text)
             continue
         group = GROUP.match(text)
         simple = SIMPLE.match(text)
@@ -246,8 +293,9 @@ def read_liberty(path):
         elif simple:
             stack[-1]["attributes"][simple.group(1)] = simple.group(2).strip('"')
         elif complex_:
-            stack[-1]["attributes"][complex_.group(1)] = [
-                float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", complex_.group(2))]
+            rows = re.findall(r'"([^"]*)"', complex_.group(2)) or [complex_.group(2)]
+            stack[-1]["attributes"][complex_.group(1)] = [[float(value) for value in NUMBER.findall(row)]
+                                                         for row in rows]
         else:
             raise CannotRun(f"{path}:{number}: cannot read '{text[:80]}'")
     if len(stack) != 1:
@@ -255,42 +303,71 @@ def read_liberty(path):
     cells = [cell for library in root["groups"] for cell in library["groups"] if cell["kind"] == "cell"]
     if len(root["groups"]) != 1 or len(cells) != 1:
         raise CannotRun(f"{path}: {len(cells)} cells, not one library with one cell")
-    return root["groups"][0]["attributes"], cells[0]
+    return header, root["groups"][0], cells[0]
 
 
-def model_arcs(cell):
-    """{port: {"direction", "clock", "arcs": {(kind, edge): value or table}}}"""
+KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "c2o"}
+EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+
+
+def model_arcs(cell, path):
+    """{port: {"direction", "clock", "capacitance", "related", "arcs": {(kind, edge): table}}}"""
     pins = {}
     members = [pin for bus in cell["groups"] if bus["kind"] == "bus" for pin in bus["groups"]]
     for pin in cell["groups"] + members:
         if pin["kind"] != "pin":
             continue
         entry = {"direction": pin["attributes"].get("direction"), "clock": pin["attributes"].get("clock") == "true",
-                 "capacitance": float(pin["attributes"].get("capacitance", "0")), "arcs": {}}
+                 "capacitance": float(pin["attributes"].get("capacitance", "0")), "related": None, "arcs": {}}
         for timing in pin["groups"]:
             if timing["kind"] != "timing":
                 continue
             kind = timing["attributes"].get("timing_type")
-            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "c2o"}.get(kind, kind)
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            if kind not in KINDS:
+                raise CannotRun(f"{path}: {pin['name']} has a {kind} arc, which the check cannot judge")
+            related = timing["attributes"].get("related_pin")
+            if entry["related"] not in (None, related):
+                raise CannotRun(f"{path}: {pin['name']} has arcs related to {entry['related']} and {related}")
+            entry["related"] = related
             for table in timing["groups"]:
-                edge = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise",
-                        "cell_fall": "fall"}.get(table["kind"])
-                if not edge:
-                    continue
-                values = table["attributes"].get("values", [])
-                index = table["attributes"].get("index_1")
-                entry["arcs"][(kind, edge)] = (index, values) if index else values[0]
-                entry["related"] = timing["attributes"].get("related_pin")
+                edge = EDGES.get(table["kind"])
+                if edge:
+                    entry["arcs"][(KINDS[kind], edge)] = table_of(table["attributes"], path, pin["name"])
         pins[pin["name"]] = entry
     return pins
 
 
-def lookup(table, load):
-    index, values = table
-    for position, point in enumerate(index):
-        if math.isclose(point, load, abs_tol=1e-9):
-            return values[position]
-    raise CannotRun(f"load {load} pF is not a point of the model's table")
+def table_of(attributes, path, pin):
+    values = attributes.get("values", [])
+    first = attributes.get("index_1", [[]])[0]
+    second = attributes.get("index_2", [[]])[0]
+    if not first and not second and len(values) == 1 and len(values[0]) == 1:
+        return ([], [], values)
+    if not second:
+        first, second, values = [0.0], first, values
+    if len(values) != len(first) or any(len(row) != len(second) for row in values):
+        raise CannotRun(f"{path}: a table of {pin} does not match its indices")
+    return (first, second, values)
+
+
+def interpolate(table, x, y):
+    """Bilinear, with linear extrapolation past the last points, as OpenSTA reads a table."""
+    first, second, values = table
+    if not first and not second:
+        return values[0][0]
+
+    def bracket(index, value):
+        if len(index) == 1:
+            return 0, 0, 0.0
+        low = max(0, min(len(index) - 2, sum(1 for point in index if point <= value) - 1))
+        return low, low + 1, (value - index[low]) / (index[low + 1] - index[low])
+
+    i0, i1, a = bracket(first, x)
+    j0, j1, b = bracket(second, y)
+    return ((1 - a) * ((1 - b) * values[i0][j0] + b * values[i0][j1])
+            + a * ((1 - b) * values[i1][j0] + b * values[i1][j1]))
 
 
 # SDC as written by make handoff
@@ -300,7 +377,7 @@ NAMES = re.compile(r"\[get_(ports|pins|cells|clocks)\s+\{([^}]*)\}\]")
 def read_sdc(path):
     text = read_text(path)
     sdc = {"text": text, "names": {"ports": set(), "pins": set(), "cells": set(), "clocks": set()},
-           "clocks": {}, "delays": {}, "references": set(), "loads": {}}
+           "clocks": {}, "delays": {}, "references": {}, "loads": {}}
     joined = text.replace("\\\n", " ")
     for kind, names in NAMES.findall(joined):
         sdc["names"][kind].update(names.split())
@@ -319,9 +396,10 @@ def read_sdc(path):
             if len(clock) != 1 or len(port) != 1:
                 raise CannotRun(f"{path}: cannot read '{line[:100]}'")
             sdc["delays"][port[0]] = (words[0], clock[0])
-            sdc["references"].update(reference)
+            sdc["references"].setdefault(clock[0], set()).update(reference)
         elif words[0] == "set_load":
-            sdc["loads"][NAMES.findall(line)[-1][1]] = float(words[2])
+            value = next(word for word in words[1:] if NUMBER.fullmatch(word))
+            sdc["loads"][NAMES.findall(line)[-1][1]] = float(value)
     return sdc
 
 
@@ -401,73 +479,95 @@ def spef_ports(path):
     return design, ports
 
 
-# openroad sessions, one a model corner
-def session(corner, libs, views, sdc, args, loads):
-    folder = args.out
-    summary = folder / f"block_{corner}.txt"
-    table = folder / f"timing_{corner}.tsv"
-    spef = (views / f"{TOP}.{corner}.spef").resolve()
-    delays = []
-    timed = []
-    for port, (command, clock) in sorted(sdc["delays"].items()):
-        if TIMED_PORTS.match(port):
-            delays.append(f"{command} 0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]")
-            timed.append(f"{{{port}}}")
-    for port, (load, _) in sorted(loads.items()):
-        delays.append(f"set_load {load} [get_ports {{{port}}}]")
-    derates = [line for line in sdc["text"].splitlines() if line.startswith("set_timing_derate ")]
-    if not derates:
-        raise CannotRun("the functional SDC sets no derate")
-    script = TEMPLATE
-    for key, value in {"@CORNER@": corner, "@LIBS@": " ".join(libs), "@ODB@": str(args.odb.resolve()),
-                       "@SPEF@": str(spef), "@SDC@": str(folder / "timing_func.sdc"),
-                       "@SUMMARY@": str(summary), "@TABLE@": str(table), "@DELAYS@": "\n".join(delays),
-                       "@DERATES@": "\n".join(derates), "@PORTS@": " ".join(timed)}.items():
+# openroad sessions
+def start(name, template, fields, inputs, outputs, args):
+    """Runs one session unless --reuse finds its outputs newer than its script and inputs."""
+    script = template
+    for key, value in fields.items():
         script = script.replace(key, value)
-    tcl = folder / f"timing_{corner}.tcl"
-    inputs = [args.odb, spef, folder / "timing_func.sdc"] + [Path(lib) for lib in libs]
+    tcl = args.out / f"{name}.tcl"
     for path in inputs:
         if not path.is_file():
             raise CannotRun(f"no {path}")
-    fresh = (args.reuse and tcl.is_file() and tcl.read_text() == script and table.is_file() and summary.is_file()
-             and all(path.stat().st_mtime < table.stat().st_mtime for path in inputs))
+    fresh = (args.reuse and tcl.is_file() and tcl.read_text() == script and all(path.is_file() for path in outputs)
+             and all(path.stat().st_mtime < output.stat().st_mtime for path in inputs + [tcl] for output in outputs))
     if fresh:
-        return None
+        return (name, None)
     tcl.write_text(script)
-    table.unlink(missing_ok=True)
-    command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(tcl)]
-    print(f"{corner}: {' '.join(command)}", file=sys.stderr, flush=True)
-    log = open(folder / f"timing_{corner}.log", "w")
-    return subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    for path in outputs:
+        path.unlink(missing_ok=True)
+    command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.session_threads), "-exit", str(tcl)]
+    print(f"{name}: {' '.join(command)}", file=sys.stderr, flush=True)
+    log = open(args.out / f"{name}.log", "w")
+    return (name, subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT))
 
 
-def finish(corner, process, folder):
-    log = folder / f"timing_{corner}.log"
-    if process:
-        try:
-            status = process.wait(timeout=SESSION_SECONDS)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            raise CannotRun(f"openroad ran past {SESSION_SECONDS} s, see {log}") from None
-        if status != 0:
-            raise CannotRun(f"openroad ended with status {status}, see {log}")
-    warnings = [line for line in read_text(log).splitlines() if "WARNING" in line or "ERROR" in line]
-    lines = read_text(folder / f"timing_{corner}.tsv").splitlines()
+def run_all(sessions, args):
+    """Starts the sessions a few at a time and waits for all; returns the warnings of each log."""
+    waiting = list(sessions)
+    running = []
+    warnings = {}
+    try:
+        while waiting or running:
+            while waiting and len(running) < args.parallel:
+                running.append(start(*waiting.pop(0), args))
+            name, process = running.pop(0)
+            log = args.out / f"{name}.log"
+            if process:
+                try:
+                    status = process.wait(timeout=SESSION_SECONDS)
+                except subprocess.TimeoutExpired:
+                    raise CannotRun(f"openroad ran past {SESSION_SECONDS} s, see {log}") from None
+                if status != 0:
+                    raise CannotRun(f"openroad ended with status {status}, see {log}")
+            warnings[name] = [line for line in read_text(log).splitlines() if "WARNING" in line or "ERROR" in line]
+    finally:
+        for _, process in running:
+            if process and process.poll() is None:
+                process.kill()
+    return warnings
+
+
+def read_table(path):
+    lines = read_text(path).splitlines()
     if lines[-1:] != ["done"]:
-        raise CannotRun(f"timing_{corner}.tsv is incomplete, see {log}")
+        raise CannotRun(f"{path} is incomplete")
+    return [line.split("\t") for line in lines[:-1]]
+
+
+def read_conditions(path):
+    clocks = {}
+    edges = {}
+    for number, fields in enumerate(read_table(path), 1):
+        try:
+            if fields[0] == "clock" and len(fields) == 4:
+                clocks[fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields[0] == "edge" and len(fields) == 4:
+                edges[fields[1]] = (float(fields[2]), float(fields[3]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise CannotRun(f"{path}:{number}: cannot read '{' '.join(fields)[:80]}'") from None
+    return clocks, edges
+
+
+def read_timing(path):
     periods = {}
     figures = {"nominal": {}, "derated": {}}
-    for number, line in enumerate(lines[:-1], 1):
-        fields = line.split("\t")
+    for number, fields in enumerate(read_table(path), 1):
         if fields[0] == "period" and len(fields) == 3:
             periods[fields[1]] = float(fields[2])
         elif fields[0] in figures and len(fields) == 7 and fields[2] in ("0", "1"):
             figures[fields[0]][fields[1]] = [number_or_none(value) if fields[2] == "1" else None
                                              for value in fields[3:]]
         else:
-            raise CannotRun(f"timing_{corner}.tsv:{number}: cannot read '{line[:80]}'")
+            raise CannotRun(f"{path}:{number}: cannot read '{' '.join(fields)[:80]}'")
+    return periods, figures
+
+
+def read_block(path):
     block = {"ports": {}, "masters": {}}
-    for line in read_text(folder / f"block_{corner}.txt").splitlines():
+    for line in read_text(path).splitlines():
         words = line.split()
         if words[0] == "die":
             block["die"] = [int(word) / int(words[5]) for word in words[1:5]]
@@ -476,8 +576,8 @@ def finish(corner, process, folder):
         elif words[0] == "master":
             block["masters"][words[1]] = (words[2], int(words[3]))
         elif words[0] != "done":
-            raise CannotRun(f"block_{corner}.txt: cannot read '{line[:80]}'")
-    return periods, figures, block, warnings
+            raise CannotRun(f"{path}: cannot read '{line[:80]}'")
+    return block
 
 
 def number_or_none(value):
@@ -488,50 +588,72 @@ def number_or_none(value):
     return None if abs(number) > 1e20 else number
 
 
+
 def timing_values(figure, period, direction):
-    """{(kind, edge): ns} as the model states them, from slack with zero port delays"""
+    """{(kind, edge): ns} as a model states them, from slack with zero port delays"""
     max_rise, max_fall, min_rise, min_fall = figure
     values = {}
-    if direction == "input":
-        for edge, late, early in (("rise", max_rise, min_rise), ("fall", max_fall, min_fall)):
+    for edge, late, early in (("rise", max_rise, min_rise), ("fall", max_fall, min_fall)):
+        if direction == "input":
             if late is not None:
                 values[("setup", edge)] = period - late
             if early is not None:
                 values[("hold", edge)] = -early
-    else:
-        for edge, late, early in (("rise", max_rise, min_rise), ("fall", max_fall, min_fall)):
+        else:
             if late is not None:
-                values[("c2o", edge)] = period - late
+                values[("c2o", "late", edge)] = period - late
             if early is not None:
-                values[("c2o_min", edge)] = early
+                values[("c2o", "early", edge)] = early
     return values
 
 
+def block_end(text, start):
+    """The index just past the group whose opening brace is the first at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    raise CannotRun("unbalanced braces")
+
+
 def spoil(views, folder):
-    """A copy of the views in which one setup arc of the slow model is moved."""
+    """A copy of the views with the arcs of SPOILS moved."""
     spoiled = folder / "spoiled"
     shutil.rmtree(spoiled, ignore_errors=True)
     spoiled.mkdir(parents=True)
     for path in views.iterdir():
         if path.is_file():
             (spoiled / path.name).symlink_to(path.resolve())
-    model = spoiled / f"{TOP}.{MODEL_CORNERS[0]}.lib"
-    model.unlink()
-    lines = (views / model.name).read_text().splitlines(keepends=True)
-    inside = setup = False
-    for number, line in enumerate(lines):
-        text = line.strip()
-        if text.startswith("pin("):
-            inside = text == f'pin("{SPOIL_PORT}") {{'
-        elif inside and text == "timing_type : setup_rising;":
-            setup = True
-        elif inside and setup and text.startswith("values("):
-            value = float(re.search(r"-?[\d.]+", text).group(0)) + SPOIL_SHIFT_NS
-            lines[number] = re.sub(r'"[^"]*"', f'"{value:.5f}"', line)
-            break
-    else:
-        raise CannotRun(f"no setup arc of {SPOIL_PORT} in {views / model.name}")
-    model.write_text("".join(lines))
+    for corner, model, port, kind, shift in SPOILS:
+        path = spoiled / f"{TOP}.{corner}.{model}.lib"
+        text = path.read_text()
+        path.unlink()
+        tables = {"c2o": ("cell_rise", "cell_fall"), "setup": ("rise_constraint", "fall_constraint")}[kind]
+        arc = {"c2o": "rising_edge", "setup": "setup_rising"}[kind]
+        start = text.find(f'pin("{port}") {{')
+        if start < 0:
+            raise CannotRun(f"{path.name} has no pin {port}")
+        end = block_end(text, start)
+        moved = 0
+        for timing in re.finditer(r"timing\(\) \{", text[start:end]):
+            first = start + timing.start()
+            last = block_end(text, first)
+            group = text[first:last]
+            if f"timing_type : {arc};" not in group:
+                continue
+            for table in tables:
+                group, count = re.subn(
+                    table + r"\((\w+)\) \{(.*?)values\(([^;]*)\);",
+                    lambda match: f"{table}({match.group(1)}) {{{match.group(2)}values("
+                    + re.sub(NUMBER, lambda number: f"{float(number.group(0)) + shift:.5f}", match.group(3)) + ");",
+                    group, flags=re.S)
+                moved += count
+            text = text[:first] + group + text[last:]
+            end = block_end(text, start)
+        if moved != 2:
+            raise CannotRun(f"{path.name}: {moved} {kind} tables of {port} to move, not 2")
+        path.write_text(text)
     return spoiled
 
 
@@ -542,17 +664,25 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="the sign-off run of that block")
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
+    parser.add_argument("--typ-libs", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--reuse", action="store_true", help="take the port timing of an earlier run if still fresh")
-    parser.add_argument("--spoil", action="store_true", help="check a copy with one model arc moved; must fail")
+    parser.add_argument("--reuse", action="store_true", help="take the timing of an earlier run if still fresh")
+    parser.add_argument("--spoil", action="store_true", help="check a copy with model arcs moved; must fail")
     args = parser.parse_args()
     args.odb = args.results / "6_final.odb"
     args.out.mkdir(parents=True, exist_ok=True)
+    args.parallel = max(1, min(args.threads, 3))
+    args.session_threads = max(1, args.threads // args.parallel)
     report = Report()
     try:
         views = spoil(args.handoff, args.out) if args.spoil else args.handoff
         judge(views, args, report)
+        if args.spoil:
+            for corner, model, port, kind, shift in SPOILS:
+                if not any(miss.startswith(f"model {corner} {model}: {port} {kind} ") for miss in report.misses):
+                    report.problems.append(f"the moved {kind} arc of {port} in the {model} model at {corner} "
+                                           "was not caught")
     except (CannotRun, OSError) as error:
         report.problems.append(str(error))
     except Exception as error:
@@ -596,61 +726,134 @@ def judge(views, args, report):
     changed = [name for name in logical if name in physical and logical[name][0] != physical[name][0]]
     check(not changed, "netlists", f"{len(changed)} instances have another master in {TOP}.phys.v")
 
-    # functional SDC, for the port clocks and loads of the timing sessions
-    sdcs = {mode: read_sdc(views / f"{TOP}.{mode}.sdc") for mode in MODES}
-    kept = [line for line in sdcs["func"]["text"].splitlines()
-            if not line.startswith(("set_input_delay ", "set_output_delay ", "set_driving_cell ",
-                                    "set_timing_derate ", "set_clock_uncertainty "))]
-    timing_sdc = args.out / "timing_func.sdc"
-    if not timing_sdc.is_file() or timing_sdc.read_text() != "\n".join(kept) + "\n":
-        timing_sdc.write_text("\n".join(kept) + "\n")
+    # constraints of every mode and corner
+    sdcs = {(mode, corner): read_sdc(views / f"{TOP}.{mode}.{corner}.sdc") for mode in MODES for corner in SPEF_CORNERS}
+    with open(views / f"{TOP}.arrival.csv") as stream:
+        arrivals = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    for (mode, corner), sdc in sdcs.items():
+        subject = f"SDC {mode} {corner}"
+        head = sdc["text"].splitlines()[:3]
+        check(any("Generated by flow/handoff.tcl" in line for line in head), subject, "no generator line")
+        check(any(line.startswith(f"# Resolved at {corner}: ") for line in head), subject, "no resolved arrivals")
+        sourced = [line for line in sdc["text"].splitlines()
+                   if re.match(r"^\s*(source|read_sdc|at_mean_arrival|mean_clock_arrival)\b", line)
+                   or "at_mean_arrival" in line]
+        check(not sourced, subject, f"sources or measures: {sourced[:2]}")
+        for port in sdc["names"]["ports"]:
+            check(port in ports, subject, f"port {port} is not in the netlist")
+        for cell in sdc["names"]["cells"]:
+            check(cell in logical, subject, f"cell {cell} is not in {TOP}.v")
+        for pin in sdc["names"]["pins"]:
+            instance, _, terminal = pin.rpartition("/")
+            check(instance in logical and terminal in logical[instance][1], subject, f"pin {pin} is not in {TOP}.v")
+        for clock in sdc["names"]["clocks"]:
+            check(clock in sdc["clocks"], subject, f"clock {clock} is not created")
+        for clock, source in sdc["clocks"].items():
+            check(source in ports and ports[source] == "input", subject, f"clock {clock} on {source}")
+            check(len(sdc["references"].get(clock, ())) == 1, subject,
+                  f"port delays of {clock} count from {sorted(sdc['references'].get(clock, ()))}, not one pin")
+        rows = {row["clock"]: row for row in arrivals if row["mode"] == mode and row["corner"] == corner}
+        check(set(rows) == set(sdc["clocks"]), subject, f"arrival table gives clocks {sorted(rows)}")
+        for clock, row in rows.items():
+            check({row["reference_pin"]} == sdc["references"].get(clock), subject,
+                  f"{clock} reference pin {row['reference_pin']} in the arrival table")
+    check(len(arrivals) == sum(len(sdc["clocks"]) for sdc in sdcs.values()), "arrival table",
+          f"{len(arrivals)} rows, not one a clock, mode and corner")
 
-    # Models, and the load at which each output is compared. The model's
-    # tables count the output pin's own capacitance (the block's port net)
-    # into the load, so the session loads the port with the table point
-    # nearest the SDC's load, less that capacitance.
+    # Models, and the load at which each output is compared: the SDC's load and
+    # the pin's own capacitance, which the model's tables count in.
     models = {}
     for corner in MODEL_CORNERS:
-        library, cell = read_liberty(views / f"{TOP}.{corner}.lib")
-        models[corner] = model_arcs(cell)
         whole, fraction, celsius = re.match(r"^[a-z]+_(\d+)p(\d+)V_(m?\d+)C$", corner).groups()
-        try:
-            made = (float(library["nom_voltage"]), float(library["nom_temperature"]))
-        except (KeyError, ValueError):
-            raise CannotRun(f"{TOP}.{corner}.lib states no nominal voltage and temperature") from None
-        check(made == (float(f"{whole}.{fraction}"), float(celsius.replace("m", "-"))), f"model {corner}",
-              f"made at {made[0]} V and {made[1]} C")
-    loads = {}
-    for corner in MODEL_CORNERS:
-        loads[corner] = {}
-        for port, (command, clock) in sdcs["func"]["delays"].items():
-            pin = models[corner].get(port, {"arcs": {}})
-            arc = pin["arcs"].get(("c2o", "rise"))
-            if command == "set_output_delay" and TIMED_PORTS.match(port) and isinstance(arc, tuple):
-                wanted = sdcs["func"]["loads"].get(port, 0.0) + pin["capacitance"]
-                points = [point for point in arc[0] if point > pin["capacitance"]]
-                if not points:
-                    raise CannotRun(f"{port}: the model's loads all lie below its pin capacitance")
-                point = min(points, key=lambda point: abs(point - wanted))
-                loads[corner][port] = (round(point - pin["capacitance"], 6), point)
+        for model in MODELS:
+            name = f"{TOP}.{corner}.{model}.lib"
+            header, library, cell = read_liberty(views / name)
+            check(any("Generated by flow/handoff.tcl" in line for line in header), name, "no generator line")
+            check(library["name"] == f"{TOP}_{corner}_{model}", name, f"library {library['name']}")
+            check(cell["name"] == TOP, name, f"cell {cell['name']}")
+            try:
+                made = (float(library["attributes"]["nom_voltage"]), float(library["attributes"]["nom_temperature"]))
+            except (KeyError, ValueError):
+                raise CannotRun(f"{name} states no nominal voltage and temperature") from None
+            check(made == (float(f"{whole}.{fraction}"), float(celsius.replace("m", "-"))), name,
+                  f"made at {made[0]} V and {made[1]} C")
+            models[corner, model] = model_arcs(cell, name)
 
-    # timing sessions, in parallel
-    libs = {"slow_1p08V_125C": args.slow_libs.split(), "fast_1p32V_m40C": args.fast_libs.split()}
-    threads = args.threads
-    args.threads = max(1, threads // len(MODEL_CORNERS))
-    processes = {}
-    try:
-        for corner in MODEL_CORNERS:
-            processes[corner] = session(corner, libs[corner], views, sdcs["func"], args, loads[corner])
-        results = {corner: finish(corner, processes[corner], args.out) for corner in MODEL_CORNERS}
-    finally:
-        for process in processes.values():
-            if process and process.poll() is None:
-                process.kill()
-    args.threads = threads
-    for corner, (_, _, _, warnings) in results.items():
-        check(not warnings, f"timing {corner}", f"{len(warnings)} warnings, the first: {warnings[:1]}")
-    block = results[MODEL_CORNERS[0]][2]
+    # ports to time: every port with a model arc or a port delay
+    timed = {}
+    for (mode, corner), sdc in sdcs.items():
+        if mode == "func":
+            for port, (command, clock) in sdc["delays"].items():
+                timed[port] = ("input" if command == "set_input_delay" else "output", clock)
+    sources = {source: clock for clock, source in sdcs["func", MODEL_CORNERS[0]]["clocks"].items()}
+    for model in models.values():
+        for port, entry in model.items():
+            if entry["arcs"] and port not in timed:
+                if entry["related"] not in sources:
+                    raise CannotRun(f"{port} is related to {entry['related']}, which no clock is on")
+                timed[port] = (entry["direction"], sources[entry["related"]])
+
+    # the delivered constraints at every corner, then the port timing of each model corner
+    libs = {"slow_1p08V_125C": args.slow_libs.split(), "fast_1p32V_m40C": args.fast_libs.split(),
+            "typ_1p20V_25C": args.typ_libs.split()}
+    sessions = []
+    for (mode, corner), sdc in sdcs.items():
+        clocks = sorted(sdc["clocks"])
+        references = [next(iter(sdc["references"].get(clock, {""}))) for clock in clocks]
+        sdc_path = (views / f"{TOP}.{mode}.{corner}.sdc").resolve()
+        spef = (views / f"{TOP}.{corner}.spef").resolve()
+        fields = {"@MODE@": mode, "@CORNER@": corner, "@LIBS@": " ".join(libs[corner]),
+                  "@ODB@": str(args.odb.resolve()), "@SPEF@": str(spef), "@SDC@": str(sdc_path),
+                  "@HELPER@": str(SIGNOFF_SDC), "@CLOCKS@": " ".join(clocks),
+                  "@REFERENCES@": " ".join("{" + pin + "}" for pin in references),
+                  "@TABLE@": str(args.out / f"conditions_{mode}_{corner}.tsv")}
+        inputs = [args.odb, spef, sdc_path, SIGNOFF_SDC] + [Path(lib) for lib in libs[corner]]
+        sessions.append((f"conditions_{mode}_{corner}", CONDITIONS, fields, inputs,
+                         [args.out / f"conditions_{mode}_{corner}.tsv"]))
+    warnings = run_all(sessions, args)
+    conditions = {(mode, corner): read_conditions(args.out / f"conditions_{mode}_{corner}.tsv")
+                  for mode, corner in sdcs}
+
+    for (mode, corner), (clocks, _) in sorted(conditions.items()):
+        for clock, (mean, arrival) in sorted(clocks.items()):
+            check(abs(arrival - mean) <= REFERENCE_TOLERANCE_NS, f"SDC {mode} {corner}",
+                  f"{clock} reference pin arrives {(arrival - mean) * 1000:+.2f} ps from the mean arrival")
+            say(f"SDC {mode} {corner}: {clock} mean arrival {mean:.4f} ns, reference pin "
+                f"{(arrival - mean) * 1000:+.3f} ps from it")
+
+    sessions = []
+    for corner in MODEL_CORNERS:
+        sdc = sdcs["func", corner]
+        kept = [line for line in sdc["text"].replace("\\\n", " ").splitlines()
+                if not line.startswith(("set_input_delay ", "set_output_delay ", "set_driving_cell ",
+                                        "set_clock_uncertainty "))]
+        timing_sdc = args.out / f"timing_{corner}.sdc"
+        if not timing_sdc.is_file() or timing_sdc.read_text() != "\n".join(kept) + "\n":
+            timing_sdc.write_text("\n".join(kept) + "\n")
+        _, edges = conditions["func", corner]
+        lines = []
+        for port, (direction, clock) in sorted(timed.items()):
+            command = "set_input_delay" if direction == "input" else "set_output_delay"
+            lines.append(f"{command} 0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]")
+            if direction == "output":
+                lines.append(f"set_load {sdc['loads'].get(port, 0.0)} [get_ports {{{port}}}]")
+        edge_lines = [f"set_input_transition -rise {rise} [get_ports {{{port}}}]\n"
+                      f"set_input_transition -fall {fall} [get_ports {{{port}}}]"
+                      for port, (rise, fall) in sorted(edges.items())]
+        spef = (views / f"{TOP}.{corner}.spef").resolve()
+        fields = {"@CORNER@": corner, "@LIBS@": " ".join(libs[corner]), "@ODB@": str(args.odb.resolve()),
+                  "@SPEF@": str(spef), "@SDC@": str(timing_sdc), "@SUMMARY@": str(args.out / f"block_{corner}.txt"),
+                  "@TABLE@": str(args.out / f"timing_{corner}.tsv"), "@DELAYS@": "\n".join(lines),
+                  "@EDGES@": "\n".join(edge_lines), "@PORTS@": " ".join(f"{{{port}}}" for port in sorted(timed))}
+        inputs = [args.odb, spef, timing_sdc] + [Path(lib) for lib in libs[corner]]
+        sessions.append((f"timing_{corner}", TIMING, fields, inputs,
+                         [args.out / f"timing_{corner}.tsv", args.out / f"block_{corner}.txt"]))
+    warnings.update(run_all(sessions, args))
+    for name, found in sorted(warnings.items()):
+        check(not found, name, f"{len(found)} warnings, the first: {found[:1]}")
+    results = {corner: read_timing(args.out / f"timing_{corner}.tsv") for corner in MODEL_CORNERS}
+    block = read_block(args.out / f"block_{MODEL_CORNERS[0]}.txt")
+
 
     # routed block against the netlists
     block_ports = {name: direction for name, (direction, kind) in block["ports"].items()
@@ -711,125 +914,94 @@ def judge(views, args, report):
               f"{sorted(set(spef.items()) ^ set(ports.items()))[:4]}")
     say(f"SPEF: {', '.join(SPEF_CORNERS)} name the netlist's ports")
 
-    # constraints
-    for mode, sdc in sdcs.items():
-        head = sdc["text"].splitlines()[:3]
-        check(any("Generated by flow/handoff.tcl" in line for line in head), f"SDC {mode}", "no generator line")
-        check(any(line.startswith("# Resolved at ") for line in head), f"SDC {mode}", "no resolved arrivals")
-        sourced = [line for line in sdc["text"].splitlines()
-                   if re.match(r"^\s*(source|read_sdc|at_mean_arrival|mean_clock_arrival)\b", line)
-                   or "at_mean_arrival" in line]
-        check(not sourced, f"SDC {mode}", f"sources or measures: {sourced[:2]}")
-        for port in sdc["names"]["ports"]:
-            check(port in ports, f"SDC {mode}", f"port {port} is not in the netlist")
-        for cell in sdc["names"]["cells"]:
-            check(cell in logical, f"SDC {mode}", f"cell {cell} is not in {TOP}.v")
-        for pin in sdc["names"]["pins"]:
-            instance, _, terminal = pin.rpartition("/")
-            check(instance in logical and terminal in logical[instance][1], f"SDC {mode}",
-                  f"pin {pin} is not in {TOP}.v")
-        for clock in sdc["names"]["clocks"]:
-            check(clock in sdc["clocks"], f"SDC {mode}", f"clock {clock} is not created")
-        for clock, source in sdc["clocks"].items():
-            check(source in ports and ports[source] == "input", f"SDC {mode}", f"clock {clock} on {source}")
-        with open(views / f"{TOP}.{mode}.arrival.csv") as stream:
-            rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
-        listed = {row["reference_pin"] for row in rows}
-        check(listed == sdc["references"], f"SDC {mode}",
-              f"reference pins {sorted(sdc['references'])}, in the arrival table {sorted(listed)}")
-        check({row["clock"] for row in rows} == set(sdc["clocks"]), f"SDC {mode}", "arrival table misses a clock")
-        for row in rows:
-            say(f"SDC {mode}: {row['clock']} mean arrival {row['mean_arrival_ns']} ns at {row['corner']}, "
-                f"reference pin {row['reference_pin']} at {row['reference_arrival_ns']} ns")
-
     # models: ports, then arcs against the routed block
     rows = []
-    for corner in MODEL_CORNERS:
-        model = models[corner]
-        periods, figures, _, _ = results[corner]
-        for name in sorted(set(model) | set(ports)):
+    for (corner, model), arcs in sorted(models.items()):
+        subject = f"model {corner} {model}"
+        periods, figures = results[corner]
+        _, edges = conditions["func", corner]
+        loads = sdcs["func", corner]["loads"]
+        for name in sorted(set(arcs) | set(ports)):
             # write_timing_model lists the supply pins as plain inputs without arcs
             if name in supplies and name not in ports:
-                check(not model[name]["arcs"], f"model {corner}", f"supply pin {name} has arcs")
+                check(not arcs[name]["arcs"], subject, f"supply pin {name} has arcs")
                 continue
-            if check(name in model, f"model {corner}", f"no pin {name}") and \
-                    check(name in ports, f"model {corner}", f"pin {name} is no port"):
-                check(model[name]["direction"] == ports[name], f"model {corner}",
-                      f"{name} is {model[name]['direction']}, in the netlist {ports[name]}")
-        for clock, source in sdcs["func"]["clocks"].items():
-            check(model.get(source, {}).get("clock"), f"model {corner}", f"{source} is no clock pin")
+            if check(name in arcs, subject, f"no pin {name}") and check(name in ports, subject, f"pin {name} is no port"):
+                check(arcs[name]["direction"] == ports[name], subject,
+                      f"{name} is {arcs[name]['direction']}, in the netlist {ports[name]}")
+        for clock, source in sdcs["func", corner]["clocks"].items():
+            check(arcs.get(source, {}).get("clock"), subject, f"{source} is no clock pin")
 
         untimed = []
-        for port, (command, clock) in sorted(sdcs["func"]["delays"].items()):
-            if not TIMED_PORTS.match(port) or port not in model:
+        for port, (direction, clock) in sorted(timed.items()):
+            if port not in arcs:
                 continue
-            direction = "input" if command == "set_input_delay" else "output"
-            if port not in figures["nominal"]:
+            if port not in figures["derated"]:
                 raise CannotRun(f"timing_{corner}.tsv has no row for {port}")
-            if all(value is None for value in figures["nominal"][port]) and not model[port]["arcs"]:
+            entry = arcs[port]
+            if all(value is None for value in figures["derated"][port]) and not entry["arcs"]:
                 untimed.append(port)
-            period = periods[clock]
-            nominal = timing_values(figures["nominal"][port], period, direction)
-            derated = timing_values(figures["derated"].get(port, [None] * 4), period, direction)
-            arcs = model[port]["arcs"]
-            source = sdcs["func"]["clocks"][clock]
-            for key in sorted(set(nominal) | set(arcs)):
-                kind, edge = key
-                if kind == "c2o_min":
+            derated = timing_values(figures["derated"][port], periods[clock], direction)
+            nominal = timing_values(figures["nominal"].get(port, [None] * 4), periods[clock], direction)
+            source = sdcs["func", corner]["clocks"][clock]
+            clock_edge = edges[source][0]
+            for key in sorted(derated):
+                if direction == "output" and key[1] != model:
                     continue
-                if not check(key in arcs, f"model {corner}", f"{port} has no {kind} {edge} arc, "
-                             f"static timing gives {nominal.get(key, 0):.4f} ns"):
+                kind, edge = key[0], key[-1]
+                if not check((kind, edge) in entry["arcs"], subject,
+                             f"{port} has no {' '.join(key)} arc, static timing gives {derated[key]:.4f} ns"):
                     continue
-                if not check(key in nominal, f"model {corner}", f"{port} {kind} {edge} arc, "
-                             "static timing finds no path"):
-                    continue
-                check(model[port].get("related") == source, f"model {corner}", f"{port} arc related to "
-                      f"{model[port].get('related')}, in the SDC {source}")
-                load, point = loads[corner].get(port, (None, None))
-                value = lookup(arcs[key], point) if kind == "c2o" else arcs[key]
-                difference = value - nominal[key]
-                check(abs(difference) <= TOLERANCE_NS[kind], f"model {corner}",
-                      f"{port} {kind} {edge} {value:.4f} ns, static timing {nominal[key]:.4f} ns")
-                row = {"corner": corner, "port": port, "kind": kind, "edge": edge, "model_ns": value,
-                       "timing_ns": nominal[key], "difference_ns": difference,
-                       "derated_ns": derated.get(key, math.nan), "load_pf": load if kind == "c2o" else ""}
+                check(entry["related"] == source, subject, f"{port} arc related to {entry['related']}, "
+                      f"in the SDC {source}")
                 if kind == "c2o":
-                    row["early_ns"] = nominal.get(("c2o_min", edge), math.nan)
-                    row["derated_early_ns"] = derated.get(("c2o_min", edge), math.nan)
-                rows.append(row)
-        say(f"{corner}: no path and no arc at {', '.join(untimed) or 'no port'}")
+                    point = entry["capacitance"] + loads.get(port, 0.0)
+                else:
+                    point = edges[port][0 if edge == "rise" else 1]
+                value = interpolate(entry["arcs"][kind, edge], clock_edge, point)
+                pessimism = derated[key] - value if key[1] == "early" else value - derated[key]
+                check(pessimism >= -TOLERANCE_NS, subject,
+                      f"{port} {' '.join(key)} {value:.4f} ns, derated static timing {derated[key]:.4f} ns")
+                rows.append({"corner": corner, "model": model, "port": port, "arc": " ".join(key[:-1]),
+                             "edge": edge, "side": "early" if kind == "hold" or key[1] == "early" else "late",
+                             "clock_edge_ns": clock_edge, "point": point, "model_ns": value,
+                             "timing_ns": derated[key], "pessimism_ns": pessimism,
+                             "nominal_ns": nominal.get(key, math.nan)})
+            for kind, edge in sorted(entry["arcs"]):
+                keys = [(kind, edge)] if kind != "c2o" else [(kind, model, edge)]
+                check(all(key in derated for key in keys), subject,
+                      f"{port} {kind} {edge} arc, static timing finds no path")
+        say(f"{subject}: no path and no arc at {', '.join(untimed) or 'no port'}")
 
-    fields = ["corner", "port", "kind", "edge", "load_pf", "model_ns", "timing_ns", "difference_ns", "derated_ns",
-              "early_ns", "derated_early_ns"]
+    fields = ["corner", "model", "port", "arc", "edge", "side", "clock_edge_ns", "point", "model_ns", "timing_ns",
+              "pessimism_ns", "nominal_ns"]
     name = "arcs_spoiled.csv" if args.spoil else "arcs.csv"
     with open(args.out / name, "w", newline="") as stream:
-        stream.write(f"# Generated by scripts/check_views.py: model arcs against static timing of {args.odb}\n")
+        stream.write(f"# Generated by scripts/check_views.py: model arcs against derated static timing of "
+                     f"{args.odb}; point is the input edge or the total load\n")
         writer = csv.DictWriter(stream, fieldnames=fields, restval="")
         writer.writeheader()
         for row in rows:
-            writer.writerow({key: f"{value:.4f}" if isinstance(value, float) else value for key, value in row.items()})
+            writer.writerow({key: f"{value:.5f}" if isinstance(value, float) else value for key, value in row.items()})
 
-    say("Model arcs against static timing without derates or uncertainty (model less timing); the last column "
-        "gives the SDC's derates on the same paths (derated timing less model)")
-    say(f"{'corner':17s}{'arc':7s}{'ports':>6s}{'worst difference':>18s}  {'at':22s}{'tolerance':>10s}"
-        f"{'derated':>12s}  at")
+    say("Model arcs against derated static timing at the sign-off's edges and loads. Pessimism is the model's "
+        "margin over that timing (a larger setup, hold or late arc, a smaller early one); below "
+        f"-{TOLERANCE_NS * 1000:.0f} ps an arc is optimistic and fails. The last column gives what the derates "
+        "add to the timing without them.")
+    say(f"{'corner':17s}{'side':7s}{'arcs':>6s}{'least pessimism':>17s}  {'at':30s}{'most':>10s}  {'at':30s}"
+        f"{'derates add':>12s}")
     for corner in MODEL_CORNERS:
-        for kind in ("setup", "hold", "c2o"):
-            group = [row for row in rows if row["corner"] == corner and row["kind"] == kind]
-            if not check(group, f"model {corner}", f"no {kind} arc compared"):
+        for side, kinds in (("early", "hold and early clock-to-output"), ("late", "setup and late clock-to-output")):
+            group = [row for row in rows if row["corner"] == corner and row["side"] == side]
+            if not check(group, f"model {corner}", f"no {kinds} arc compared"):
                 continue
-            worst = max(group, key=lambda row: abs(row["difference_ns"]))
-            moved = max(group, key=lambda row: abs(row["derated_ns"] - row["model_ns"]))
-            say(f"{corner:17s}{kind:7s}{len({row['port'] for row in group}):6d}"
-                f"{worst['difference_ns'] * 1000:+15.1f} ps  {worst['port'] + ' ' + worst['edge']:22s}"
-                f"{TOLERANCE_NS[kind] * 1000:7.0f} ps{(moved['derated_ns'] - moved['model_ns']) * 1000:+9.1f} ps  "
-                f"{moved['port']} {moved['edge']}")
-        outputs = [row for row in rows if row["corner"] == corner and row["kind"] == "c2o"]
-        if outputs:
-            early = max(outputs, key=lambda row: row["model_ns"] - row["derated_early_ns"])
-            say(f"{corner}: the earliest output change (derated) comes up to "
-                f"{(early['model_ns'] - early['derated_early_ns']) * 1000:.0f} ps before the model's "
-                f"clock-to-output ({early['port']} {early['edge']})")
+            least = min(group, key=lambda row: row["pessimism_ns"])
+            most = max(group, key=lambda row: row["pessimism_ns"])
+            added = max(group, key=lambda row: abs(row["timing_ns"] - row["nominal_ns"]))
+            say(f"{corner:17s}{side:7s}{len(group):6d}{least['pessimism_ns'] * 1000:+14.2f} ps  "
+                f"{least['port'] + ' ' + least['arc'] + ' ' + least['edge']:30s}{most['pessimism_ns'] * 1000:+7.2f} ps  "
+                f"{most['port'] + ' ' + most['arc'] + ' ' + most['edge']:30s}"
+                f"{abs(added['timing_ns'] - added['nominal_ns']) * 1000:9.1f} ps")
 
 
 if __name__ == "__main__":
