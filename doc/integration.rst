@@ -8,9 +8,9 @@ the registers and the two loadable SRAMs from the north edge, where the clock, r
 What is seen at the ports and registers is in the interface specification. These notes cover what the chip
 team needs to place, power, clock, constrain and test the block.
 
-Every figure here is from run G9, the signed-off build, and each table that holds one says so. Its sign-off
-verdict and what no check judged are given under Not judged. Limits that come from the specification are
-called the specification's.
+Every figure here is from run G9, the signed-off build, except those of the hand-off views, which come from
+run G10, and each table that holds one says so. G9's sign-off verdict and what no check judged are given under
+Not judged. Limits that come from the specification are called the specification's.
 
 Outline and pins
 ----------------
@@ -331,8 +331,8 @@ The top should therefore clock the registers next to the block at the block's in
 ``core_clk`` pin, that is about 2.61 ns later than the pin at the slow corner, 1.67 ns at the typical and
 1.15 ns at the fast (run G9). The Liberty models carry this as the minimum and maximum clock tree path of
 each clock. A top that treats the block's clock pin as an ordinary sink sees large hold requirements at the
-inputs. For example, run G9's slow model asks for 1.31 ns of hold on ``pilot_valid`` after ``core_clk`` at
-the pin.
+inputs. For example, run G10's slow models ask for 1.57 ns of hold on ``pilot_valid`` after ``core_clk`` at
+the pin, with the sign-off's edges.
 
 Resets
 ------
@@ -490,9 +490,8 @@ Hand-off views
 
 Every view is made from the same routed database, and the SPEF views are the sign-off's own extraction. The
 kit's extraction rules are nominal only, so the slow and fast parasitics are the nominal extraction with its
-capacitance scaled by 1.12 and 0.88. Each Liberty model is written in a session of its own, because with both corners loaded the fast model
-took the slow clock-to-output and would hide hold misses at the top. In run G9, ``result_valid`` at the
-smallest load has a clock-to-output of 3.06 ns in the slow model and 1.34 ns in the fast one.
+capacitance scaled by 1.12 and 0.88. The views of each corner are written in a session of their own, because
+with both corners loaded the fast model took the slow clock-to-output and would hide hold misses at the top.
 
 .. list-table:: Hand-off views and where they hold
    :header-rows: 1
@@ -521,43 +520,154 @@ smallest load has a clock-to-output of 3.06 ns in the slow model and 1.34 ns in 
    * - SPEF, fast
      - fast, 1.32 V, -40 C
      - hold, with the fast cell libraries
-   * - Liberty model, slow
+   * - Liberty models, slow, early and late
      - slow, 1.08 V, 125 C, functional mode only
-     - setup at the top
-   * - Liberty model, fast
+     - the minimum and maximum library of the slow corner
+   * - Liberty models, fast, early and late
      - fast, 1.32 V, -40 C (the SRAMs' fast views are at -55 C), functional mode only
-     - hold at the top
-   * - SDC, ``func`` and ``shift``, stand-alone
-     - its own mode, every corner
-     - timing the block alone from its netlist and SPEF. The mean-arrival reference of the port budgets is
-       resolved into numbers.
-   * - resolved mean-arrival reference, per mode and corner
-     - its own mode, with the reference pin chosen at the slow corner
-     - The stand-alone SDCs keep ``-reference_pin`` on one leaf register clock pin and record the resolved
-       mean arrival in ``marfik_cpi.func.arrival.csv`` and ``marfik_cpi.shift.arrival.csv``. In run G9 the
-       ``core_clk`` mean is 2.6116 ns, with the reference pin ``u_ls.corr_phase[20]$_DFF_PN0_/CLK`` at
-       2.6116 ns, and the ``apb_pclk`` mean 0.4356 ns, in both modes. At the fast corner the reference pin
-       need not sit at the mean. In run G9 its pin arrived 12.1 ps after the ``core_clk`` mean there (in the
-       sign-off's fast timing), so that SDC is about 12 ps optimistic on input hold and as much pessimistic
-       on output hold at the fast corner.
-   * - view check tolerance
-     - the slow and fast Liberty models
-     - ``make check-views`` fails when a model arc lies more than 2 ps from static timing of the routed
-       block on a setup or hold arc, or more than 15 ps on a clock-to-output arc. On run G9 the worst
-       differences were 0.0 ps on setup and hold and -11.6 ps (slow) and -9.6 ps (fast) on clock-to-output.
+     - the minimum and maximum library of the fast corner
+   * - SDC, ``func`` and ``shift``, one for each of the three corners
+     - its own mode and corner
+     - timing the block alone from its netlist and SPEF, one corner a session
+   * - ``marfik_cpi.arrival.csv``
+     - every mode and corner
+     - the mean arrival of each clock and the reference pin that the port budgets count from
 
-The Liberty models carry neither the block's derates nor its uncertainty. With the block's 5% derates, the
-hold requirement at an input is up to about 188 ps larger than the model's at the slow corner and 78 ps at
-the fast one (run G9, ``pilot_gap[15]`` at both corners). Each model also carries only the late
-clock-to-output arc of an output, and with the derates the earliest change comes up to about 198 ps (slow)
-and 83 ps (fast) before it (run G9, ``pilot_ready``). The top must allow for both. The models have no arc
-at ``apb_paddr[1:0]``, which reach no register in the block.
+Each model corner comes as two Liberty files, which the top reads as the minimum and the maximum library of
+that corner, for example
+
+::
+
+    read_liberty -corner slow -min marfik_cpi.slow_1p08V_125C.early.lib
+    read_liberty -corner slow -max marfik_cpi.slow_1p08V_125C.late.lib
+
+Both files carry the same setup and hold arcs. The late file carries the latest clock-to-output of each output
+and the early file the earliest. One file cannot carry both, because OpenSTA keeps one clock-to-output arc for
+each pin and clock and ignores a second one of the same type, so its hold analysis would see the late arc.
+
+Every arc is the block's own derated timing as the sign-off times it: the signed-off extraction, 5% early and
+late derates on cells and nets, and port delays of zero against the clock edge at the block's clock pin.
+OpenSTA's ``write_timing_model`` cannot give this. Run G10 is a rebuild of release 1.1's commit, whose flow
+stopped in the ECO stage, and the figures of this section come from its routed database before that stage. On
+it, at the slow corner, ``write_timing_model`` wrote the same file, byte for byte, with the SDC's derates and
+with derates of 1.0, and both ask for 0.786 ns of hold at ``pilot_gap[15]``, the figure without derates. So
+``make handoff`` takes only the cell, its pins and the clock tree paths from that file, and writes every port
+arc again from derated static timing of the routed block (``flow/handoff.tcl``, which says so in each file's
+first line).
+
+The derates move the arcs a long way. In run G10 the hold arc at ``pilot_gap[15]`` is 0.980 ns at the slow
+corner, 195 ps more than without derates, and 0.571 ns at the fast corner (80 ps more). The earliest change
+of ``pilot_ready`` comes 205 ps (slow) and 85 ps (fast) before its clock-to-output without derates, and its
+latest as much after. The largest move of a setup arc is 263 ps at the slow corner (``pilot_valid``).
+
+Uncertainty is not in the models. The top applies its own, and the block was closed with 0.21 ns for setup
+and 50 ps for hold. The top also applies its own OCV to its own cells and wires. The block's OCV is already in
+the arcs, so a derate that reaches the block's instance counts it a second time. That is pessimistic and
+safe, and ``set_timing_derate -early 1.0 -late 1.0 -cell_delay`` on the instance avoids it.
+
+The arcs are tables over the edges at the pins: the clock pin's transition for every arc, the data pin's for
+setup and hold, and the load for clock-to-output. Each input is measured at a quarter, half, once and twice
+the edge that the sign-off's driver, an ``sg13g2_buf_4``, gives at that pin, so the top's own edge picks the
+arc and the sign-off's edge is a point of every table. The edge at the clock pin matters, because the pin
+drives 0.18 pF. The sign-off's driver gives ``core_clk`` a 292 ps edge at the slow corner and 87 ps at the
+fast, and at the slow corner a 73 ps edge brings the earliest change of ``pilot_ready`` forward by 81 ps
+(3.818 against 3.899 ns at 10 fF, run G10). Outside the measured edges the timer extrapolates, so a top whose
+edges lie outside a quarter to twice the sign-off's should time the block from its netlist and SPEF instead.
+The load points start at the output pin's own capacitance, which is the block's port net and which a timer
+counts into the load. The clock tree paths of each clock pin are ``write_timing_model``'s own, without
+derates.
+
+The stand-alone SDCs come one for each mode and corner, ``marfik_cpi.<mode>.<corner>.sdc``, and each is exact
+at its own corner only. The port budgets count from the register clock pin nearest the mean arrival at that
+corner, found by the same ``at_mean_arrival`` that the sign-off's session for the corner calls. Run G9's one
+SDC a mode kept the slow corner's pin at every corner, and at the fast corner that pin arrived 12 ps after the
+mean.
+
+.. list-table:: Mean arrival and reference pin of each stand-alone SDC, run G10, both modes
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival (ns)
+     - reference pin from the mean (ps)
+   * - ``core_clk``
+     - slow
+     - 2.6154
+     - +0.010
+   * - ``core_clk``
+     - typical
+     - 1.6669
+     - +0.003
+   * - ``core_clk``
+     - fast
+     - 1.1459
+     - -0.005
+   * - ``apb_pclk``
+     - slow
+     - 0.4357
+     - +0.356
+   * - ``apb_pclk``
+     - typical
+     - 0.2770
+     - +0.315
+   * - ``apb_pclk``
+     - fast
+     - 0.1888
+     - +0.070
+
+``make check-views`` checks the views against each other and against the routed block. It times the block
+again at the slow and fast corners as a model states it, with the sign-off's edges at the inputs, and fails
+on any arc that is optimistic by more than 1 ps: a setup, hold or late clock-to-output arc below that timing,
+or an early clock-to-output arc above it. It also fails when a stand-alone SDC's reference pin lies more than
+0.5 ps from the mean arrival at its corner. Pessimism below is the model's margin over that timing.
+
+.. list-table:: Model arcs against derated static timing, run G10
+   :header-rows: 1
+
+   * - corner
+     - arcs
+     - compared
+     - least pessimism
+     - most pessimism
+   * - slow
+     - early (hold, early clock-to-output)
+     - 668
+     - -0.00 ps
+     - +0.01 ps
+   * - slow
+     - late (setup, late clock-to-output)
+     - 676
+     - -0.00 ps
+     - +0.01 ps
+   * - fast
+     - early (hold, early clock-to-output)
+     - 668
+     - -0.00 ps
+     - +0.01 ps
+   * - fast
+     - late (setup, late clock-to-output)
+     - 676
+     - -0.00 ps
+     - +0.01 ps
+
+The arcs agree with that timing to the rounding of their five digits, which ``make handoff`` rounds outwards.
+In a copy with ``pilot_ready``'s early clock-to-output at the fast corner moved 50 ps late and
+``pilot_i[0]``'s setup at the slow corner moved 50 ps early, the check fails on exactly those four arcs (both
+edges of each), as it must. Read by OpenSTA as a top reads them, with both models of a corner as its minimum
+and maximum library and the block as one instance, the models of run G10 gave every port arc within 0.014 ps
+of the same timing. That was a run of its own, which the check does not repeat. The models have no arc at
+``apb_paddr[1:0]``, which reach no register in the block.
+
+For run G10 the database before the ECO stage (``5_route.odb``) was streamed to GDS with the flow's own GDS
+step, and of the sign-off only its ``parasitics`` and ``slack`` checks were run on it. The constraints that
+the sign-off's timing read at every mode and corner name the same reference pins as the stand-alone SDCs and
+differ from them only in the unit in which ``set_load`` is written. That timing found -0.211 ns of setup at
+the slow corner on one path, as a database before the ECO stage may, and +0.030 ns of hold. The release run's
+views and figures replace these.
 
 The Liberty models carry timing only, so the top's power analysis takes the block's own figure or its netlist
 with the typical SPEF. There is no typical Liberty model and no model of the shift mode. Timing in the shift
-mode at the top uses the netlist, the SPEF and the ``shift`` constraints. For run G9 every view was written
-by ``make handoff`` from the database and extraction of its sign-off, and ``make check-views`` found no arc
-of either model outside its tolerance.
+mode at the top uses the netlist, the SPEF and the ``shift`` constraints.
 
 Not judged
 ----------
@@ -573,6 +683,6 @@ Run G9 is signed off. Its sign-off ended in SIGNOFF PASS with 29 checks passed a
 - the scan path in equivalence, which compares only with ``scan_en`` and ``scan_mode`` at 0, and clock-domain
   crossings in the shift mode
 - power at the slow and fast corners, for other workloads, and glitch power
-- the hand-off timing models against the derated sign-off, since ``make check-views`` compares them with
-  static timing without derates or uncertainty, and the models carry no OCV
+- the hand-off timing models at edges other than the sign-off's, where they are interpolated between the
+  measured points, and their clock tree paths
 - the kit's extra DRC rules, which the sign-off leaves out for a block of over 10,000 cells

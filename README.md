@@ -56,10 +56,12 @@ clean checkout, unless the source column says otherwise.
 ## Release 1.1
 
 Release 1.1 is run G9 (`runs/release.rst`), signed off by `make signoff` and by `signoff run --release`
-(`SIGNOFF PASS marfik_cpi: 30 passed`). Release 1.0 was run G4, which was not signed off. The chip team's notes
-are in `doc/integration.rst`. `make handoff` writes the views into `build/handoff` (GDS, abstract LEF,
-netlists, SPEF at three corners, an SDC a mode and a timing model a corner), and `make check-views` checks
-them against each other and the routed block. On G9 the check passes, and fails on the spoiled model.
+(`SIGNOFF PASS marfik_cpi: 30 passed`). Release 1.0 was run G4, which was not signed off. The chip team's
+notes are in `doc/integration.rst`. `make handoff` writes the views into `build/handoff` (GDS, abstract LEF,
+netlists, SPEF at three corners, an SDC a mode and corner, and an early and a late timing model at the slow
+and fast corners), and `make check-views` checks them against each other and the routed block. The check of
+that time passed on G9. The present one, with derated early and late models, passes on the routed database of
+run G10 before its ECO stage, and fails on the spoiled models (integration notes, Hand-off views).
 
 Our own checks stand in where `signoff` judges nothing: scan shift through every chain, a four-state
 simulation of the final netlist, a clock-tree report, the layer RC and stage-slack correlations, the lane
@@ -81,8 +83,8 @@ runs `signoff run --early` on the placed database.
 | `make signoff` | the flow from RTL to GDS with its ECO stage, the full `signoff run --record`, then our own checks |
 | `make own-checks` | scan-shift simulation, four-state simulation, clock-tree report, layer RC and stage-slack correlation, lane density, area and power account; each check of ours also runs once on a spoiled input, where it must fail |
 | `make area-power` | standard cells, area, wire and workload power by unit and purpose (`runs/area_power.rst`), on the sign-off's layout with its extraction and activity; `RUN=name` names the run in the table |
-| `make handoff` | GDS, abstract LEF, netlists with and without physical cells, the signed-off SPEF at each corner, a stand-alone SDC a mode and a timing model a corner, in `build/handoff` |
-| `make check-views` | the hand-off views against each other and static timing of the routed block; a spoiled model must fail |
+| `make handoff` | GDS, abstract LEF, netlists with and without physical cells, the signed-off SPEF at each corner, a stand-alone SDC a mode and corner, and early and late timing models from derated timing at the slow and fast corners, in `build/handoff` |
+| `make check-views` | the hand-off views against each other and derated static timing of the routed block; spoiled models must fail |
 | `make tech-setup` | the cell list, layer RC table and stage margins from the kit and the committed run tables |
 | `make flow-place`, `make flow-route`, `make flow-final` | the flow to a stage in `build/flow`; each stage runs again only when the content of its inputs changes |
 | `make cases`, `make bench` | regenerate `tests/cases/` from the model; run the bench |
