@@ -616,10 +616,12 @@ mean.
      - +0.070
 
 ``make check-views`` checks the views against each other and against the routed block. It times the block
-again at the slow and fast corners as a model states it, with the sign-off's edges at the inputs, and fails
-on any arc that is optimistic by more than 1 ps: a setup, hold or late clock-to-output arc below that timing,
-or an early clock-to-output arc above it. It also fails when a stand-alone SDC's reference pin lies more than
-0.5 ps from the mean arrival at its corner. Pessimism below is the model's margin over that timing.
+again at the slow and fast corners as a model states it, with the sign-off's edges at the inputs, and fails on
+any arc that is optimistic by more than 1 ps: a setup, hold or late clock-to-output arc below that timing, or
+an early clock-to-output arc above it. It also fails when a stand-alone SDC counts from any other pin than the
+register nearest the mean arrival at its corner. Given the fast SDC with the slow corner's pin, as G9's one
+file had it, it failed on that pin, which in run G10 arrives 19.8 ps before the mean at the fast corner.
+Pessimism below is the model's margin over the timing.
 
 .. list-table:: Model arcs against derated static timing, run G10
    :header-rows: 1

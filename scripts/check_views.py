@@ -28,10 +28,6 @@ SIGNOFF_SDC = Path("/opt/signoff/sdc.tcl")
 # tables, so only the five digits of those points are left.
 TOLERANCE_NS = 0.001
 
-# The reference pin of a port budget must arrive within this of the mean
-# arrival at the corner of its SDC.
-REFERENCE_TOLERANCE_NS = 0.0005
-
 # GDS and LEF share the 1 nm grid.
 OUTLINE_TOLERANCE_UM = 0.001
 
@@ -61,7 +57,8 @@ foreach clock {@CLOCKS@} name {@REFERENCES@} {
   }
   set mean [mean_clock_arrival $clock]
   set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-  puts $table [join [list clock $clock $mean $arrival] "\\t"]
+  set chosen [get_full_name [lindex [at_mean_arrival $clock] end]]
+  puts $table [join [list clock $clock $mean $arrival $chosen] "\\t"]
 }
 foreach port [all_inputs] {
   set pin [sta::find_pin [get_full_name $port]]
@@ -540,8 +537,8 @@ def read_conditions(path):
     edges = {}
     for number, fields in enumerate(read_table(path), 1):
         try:
-            if fields[0] == "clock" and len(fields) == 4:
-                clocks[fields[1]] = (float(fields[2]), float(fields[3]))
+            if fields[0] == "clock" and len(fields) == 5:
+                clocks[fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
             elif fields[0] == "edge" and len(fields) == 4:
                 edges[fields[1]] = (float(fields[2]), float(fields[3]))
             else:
@@ -815,9 +812,10 @@ def judge(views, args, report):
                   for mode, corner in sdcs}
 
     for (mode, corner), (clocks, _) in sorted(conditions.items()):
-        for clock, (mean, arrival) in sorted(clocks.items()):
-            check(abs(arrival - mean) <= REFERENCE_TOLERANCE_NS, f"SDC {mode} {corner}",
-                  f"{clock} reference pin arrives {(arrival - mean) * 1000:+.2f} ps from the mean arrival")
+        for clock, (mean, arrival, chosen) in sorted(clocks.items()):
+            check({chosen} == sdcs[mode, corner]["references"].get(clock), f"SDC {mode} {corner}",
+                  f"{clock} counts from {sorted(sdcs[mode, corner]['references'].get(clock, ()))}, but the register "
+                  f"nearest the mean arrival at {corner} is {chosen}")
             say(f"SDC {mode} {corner}: {clock} mean arrival {mean:.4f} ns, reference pin "
                 f"{(arrival - mean) * 1000:+.3f} ps from it")
 
