@@ -4,7 +4,7 @@ CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: all test cases check-cases bench function lane-clock early signoff own-checks scan-shift four-state \
-  clock-tree correlate-rc correlate-slack lane-density area-power tech-setup clean
+  clock-tree correlate-rc correlate-slack lane-density eco-wires area-power tech-setup clean
 
 all: flow-final
 
@@ -57,7 +57,7 @@ signoff: flow-final
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack lane-density area-power
+own-checks: scan-shift four-state clock-tree correlate-rc correlate-slack lane-density eco-wires area-power
 
 # each check also runs once on a spoiled input, where it must fail
 scan-shift: flow-final
@@ -101,6 +101,16 @@ lane-density: flow-final
 	mkdir -p $(OWN_OUT)
 	$(OPENROAD) -python scripts/lane_density.py --place $(FLOW_RESULTS)/3_place.odb \
 	  --route $(FLOW_RESULTS)/5_1_grt.odb --output $(OWN_OUT)/lane_density.csv
+
+# The ECO stage must change the wires of the nets that it touched and of no
+# other; a result with one untouched net moved must fail (status 1).
+ECO_WIRES_ARGS = --before $(FLOW_RESULTS)/5_3_fillcell.odb --after $(FLOW_RESULTS)/5_4_eco.odb \
+  --touched $(FLOW_REPORTS)/5_4_eco_touched.txt
+eco-wires: flow-final
+	mkdir -p $(OWN_OUT)
+	$(OPENROAD) -python scripts/eco_wires.py $(ECO_WIRES_ARGS) --output $(OWN_OUT)/eco_wires.csv
+	$(OPENROAD) -python scripts/eco_wires.py $(ECO_WIRES_ARGS) --output $(OWN_OUT)/eco_wires_spoil.csv --spoil; \
+	  test $$? -eq 1
 
 # Cells, area, wire and workload power by unit and purpose, on the sign-off's
 # layout with its parasitics and activity; the power total must be the

@@ -17,6 +17,7 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set eco_dir [file dirname [file normalize [info script]]]
 set report [open $::env(MARFIK_REPORT) w]
+set start [clock seconds]
 
 # A database is extracted in a session of its own, because extract_parasitics
 # drops the router's patches from the database that it reads: run G4's ECO
@@ -68,6 +69,180 @@ proc clean {} {
     [sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0}
 }
 
+# global_route -end_incremental destroys the wires of every net, so the wires
+# of the nets that keep them are detached from their nets around it.
+proc end_incremental {} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend kept $net $wire
+    }
+  }
+  global_route -end_incremental
+  foreach {net wire} $kept {
+    $wire attach $net
+  }
+}
+
+# signal nets with two pins or more and no wires
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc wire_marks {} {
+  set marks [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set marks [$net getName] "[$wire getId] [$wire length]"
+    }
+  }
+  return $marks
+}
+
+# The touched nets are routed in a session of their own, read from DEF, in
+# which every other net is held as special wiring (flow/eco_route.py). Its
+# wires are then encoded again here, step by step, so that no other net of
+# this database changes. The router cannot move a held wire, so it can leave
+# a few spacing misses against one: the nets named in them are added and the
+# routing is repeated, with more iterations in the last pass. In run G10 the
+# misses went from 76 to 19 to 3 to none in four passes.
+proc route_held {nets insts} {
+  set work [file rootname $::env(MARFIK_ODB_OUT)]_route
+  write_def $work.def
+  write_guides $work.guide
+  set file [open $work.insts w]
+  puts $file [join $insts \n]
+  close $file
+
+  set ::env(MARFIK_ROUTE_DEF) $work.def
+  set ::env(MARFIK_ROUTE_GUIDES) $work.guide
+  set ::env(MARFIK_ROUTE_NETS) $work.nets
+  set ::env(MARFIK_ROUTE_INSTS) $work.insts
+  set ::env(MARFIK_ROUTE_WIRES) $work.wires
+  set passes 6
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set file [open $work.nets w]
+    puts $file [join $nets \n]
+    close $file
+    set ::env(MARFIK_ROUTE_ITERATIONS) [expr {$pass < $passes ? 5 : 64}]
+    file delete $work.wires $work.wires.more
+    set status [catch {exec openroad -python -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      [file join $::eco_dir eco_route.py] >@ stdout 2>@ stderr} message options]
+    if {!$status} {
+      break
+    }
+    if {![file exists $work.wires.more] || $pass == $passes} {
+      error "route_held: routing pass $pass failed: $message"
+    }
+    set file [open $work.wires.more]
+    set more [split [string trim [read $file]]]
+    close $file
+    puts $::report "routing pass $pass: violations left, [llength $more] more nets routed again"
+    set nets [lsort -unique [concat $nets $more]]
+  }
+  set routed [apply_wires $work.wires]
+  puts $::report "routing pass $pass: [llength $nets] nets asked, [llength $routed] routed with their neighbours"
+  return [lsort -unique [concat $nets $routed]]
+}
+
+proc apply_wires {path} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $path]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set encoder [odb::dbWireEncoder]
+  set routed {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set fields [split [lindex $lines $index]]
+    set kind [lindex $fields 0]
+    set next [split [lindex $lines [expr {$index + 1}]]]
+    set rule NULL
+    if {[lindex $next 0] eq "rule"} {
+      set rule [[$block findNonDefaultRule [lindex $next 1]] getLayerRule [$tech findLayer [lindex $next 2]]]
+    }
+    switch $kind {
+      net {
+        set net [$block findNet [lindex $fields 1]]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $encoder begin [odb::dbWire_create $net]
+        set ids [dict create]
+      }
+      path {
+        set layer [$tech findLayer [lindex $fields 1]]
+        if {$rule ne "NULL"} {
+          $encoder newPath $layer [lindex $fields 2] $rule
+        } else {
+          $encoder newPath $layer [lindex $fields 2]
+        }
+      }
+      junction {
+        set branch [list [dict get $ids [lindex $fields 1]] [lindex $fields 2]]
+        if {$rule ne "NULL"} {
+          lappend branch $rule
+        }
+        $encoder newPath {*}$branch
+      }
+      short - vwire {
+        set branch [list [dict get $ids [lindex $fields 1]] [$tech findLayer [lindex $fields 2]] [lindex $fields 3]]
+        if {$rule ne "NULL"} {
+          lappend branch $rule
+        }
+        $encoder [expr {$kind eq "short" ? "newPathShort" : "newPathVirtualWire"}] {*}$branch
+      }
+      point {
+        dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3]]
+      }
+      point_ext {
+        dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3] [lindex $fields 4] 0]
+      }
+      tech_via {
+        dict set ids [lindex $fields 1] [$encoder addTechVia [$tech findVia [lindex $fields 2]]]
+      }
+      via {
+        set via [$block findVia [lindex $fields 2]]
+        if {$via eq "NULL"} {
+          error "apply_wires: via [lindex $fields 2] is not in the database"
+        }
+        dict set ids [lindex $fields 1] [$encoder addVia $via]
+      }
+      rect {
+        $encoder addRect {*}[lrange $fields 1 4]
+      }
+      iterm {
+        $encoder addITerm [[$block findInst [lindex $fields 1]] findITerm [lindex $fields 2]]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $fields 1]]
+      }
+      rule {
+      }
+      end {
+        $encoder end
+        lappend routed [$net getName]
+      }
+      default {
+        error "apply_wires: cannot read line [expr {$index + 1}] of $path: [lindex $lines $index]"
+      }
+    }
+  }
+  return $routed
+}
+
 # before
 extract $::env(MARFIK_ODB_IN) $::env(MARFIK_SPEF_TMP)
 set ::clock_tree_built 1
@@ -80,6 +255,7 @@ figures before
 # nets that it creates with wire-load models (EST-0027), so a routed result
 # can fall short of what the repair saw.
 set changed_rounds 0
+set all_touched {}
 for {set round 1} {$round <= 2} {incr round} {
   # cells and nets before the repairs
   set masters_before [dict create]
@@ -169,7 +345,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # steps diagonally onto the SRAMs' off-grid pins, which detailed routing
   # refuses (DRT-1010).
   pin_access
-  global_route -end_incremental
+  end_incremental
 
   puts $report "round $round: cells resized [llength $resized], cells added [llength $added], nets rerouted [llength $touched]"
   foreach name $resized {
@@ -180,16 +356,71 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   flush $report
 
-  # routing, antennas and fillers
-  detailed_route \
-    -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
+  # routing of the touched nets, antennas and fillers
+  # Nets can lose their wires outside the touched set: run G10's first ECO
+  # ended with 57 nets open and 2 with wires drawn from global routes. Every
+  # net left without wires is therefore routed as well.
+  set open [unrouted_nets]
+  puts $report "round $round: nets without wires before routing [llength $open]"
+  set touched [lsort -unique [concat $touched $open]]
+  set touched [route_held $touched [concat $resized $added]]
   # Antenna repair until the check finds nothing, as one repair left two nets
-  # over the ratio in run G4.
+  # over the ratio in run G4. Only the nets that the repair changes are routed
+  # again.
   check_antennas
   for {set repair 1} {$repair <= 3 && [ant::antenna_violation_count] > 0} {incr repair} {
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+      dict set pins_before [$net getName] [llength [$net getITerms]]
+    }
+    set insts_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set insts_before [$inst getName] 1
+    }
+    set marks_before [wire_marks]
+    global_route -start_incremental
     repair_antennas
-    detailed_route \
-      -droute_end_iter 64 -verbose 1 -output_drc $::env(MARFIK_DRC_REPORT)
+    set repaired {}
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[dict exists $pins_before $name] && [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        lappend repaired $name
+      }
+    }
+    end_incremental
+    # Every net whose wire is not the one that it had before the repair is
+    # routed again, as well as the nets that gained a diode.
+    set marks_after [wire_marks]
+    dict for {name mark} $marks_before {
+      if {![dict exists $marks_after $name] || [dict get $marks_after $name] ne $mark} {
+        lappend repaired $name
+      }
+    }
+    dict for {name mark} $marks_after {
+      if {![dict exists $marks_before $name]} {
+        lappend repaired $name
+      }
+    }
+    set repaired [lsort -unique [concat $repaired [unrouted_nets]]]
+    foreach name $repaired {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts $report "round $round: antenna repair $repair, nets rerouted [llength $repaired]"
+    set diodes {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $insts_before [$inst getName]]} {
+        lappend diodes [$inst getName]
+      }
+    }
+    set repaired [route_held $repaired $diodes]
+    set touched [lsort -unique [concat $touched $repaired]]
     check_antennas
   }
   if {[ant::antenna_violation_count] > 0} {
@@ -199,7 +430,12 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
   check_placement
 
+  set open [unrouted_nets]
+  if {[llength $open]} {
+    error "ECO: [llength $open] nets without wires after routing: [lrange $open 0 9]"
+  }
   incr changed_rounds
+  set all_touched [lsort -unique [concat $all_touched $touched]]
   write_db $::env(MARFIK_ODB_OUT)
   extract $::env(MARFIK_ODB_OUT) $::env(MARFIK_SPEF_TMP)
   figures "round $round"
@@ -212,4 +448,9 @@ for {set round 1} {$round <= 2} {incr round} {
 if {!$changed_rounds} {
   file copy -force $::env(MARFIK_ODB_IN) $::env(MARFIK_ODB_OUT)
 }
+set file [open $::env(MARFIK_TOUCHED) w]
+puts $file [join $all_touched \n]
+close $file
+puts $report [format "stage: nets routed again %d, run time %.1f min" [llength $all_touched] \
+  [expr {([clock seconds] - $start) / 60.0}]]
 close $report

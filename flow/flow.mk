@@ -35,12 +35,11 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,make_tracks.tcl fastroute.tcl s
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl pins.tcl)
 FLOW_REPAIR_INPUTS = $(FLOW_DIR)/sram_pins.tcl
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl config_route.mk)
-FLOW_ECO_INPUTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_extract.tcl)
-# Margins of the ECO's repair against Liberty's limits and the clocks. The
-# stage's detailed route routes the whole block again, not only the touched
-# nets, so slack moves between the repair's view and the routed result: on
-# G4's routed block, repair to +0.300 ns routed at +0.055 ns (run G5a). The
-# setup margin is 0.5 ns.
+FLOW_ECO_INPUTS = $(addprefix $(FLOW_DIR)/,eco.tcl eco_extract.tcl eco_route.py)
+# Margins of the ECO's repair against Liberty's limits and the clocks. Slack
+# moves between the repair's view and the routed result: on G4's routed block,
+# with every net routed again, repair to +0.300 ns routed at +0.055 ns (run
+# G5a). The setup margin is 0.5 ns.
 FLOW_ECO_SETTINGS = MARFIK_ECO_SLEW_MARGIN=25 MARFIK_ECO_CAP_MARGIN=25 MARFIK_ECO_SETUP_MARGIN=0.5 MARFIK_ECO_HOLD_MARGIN=0.02
 FLOW_CHECK_INPUTS = $(addprefix $(FLOW_DIR)/,check_constraints.tcl check_grid.tcl) $(FLOW_ROOT)/scripts/check_floorplan.py
 
@@ -114,8 +113,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/global_route
 	touch $@
 
 # Timing and electrical repair on the extracted routed block, then routing of
-# the nets that it touched. It starts from the filled routed database each time
-# and replaces 5_route.odb with its result.
+# the nets that it touched, with the wires of every other net kept. It starts
+# from the filled routed database each time and replaces 5_route.odb with its
+# result.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(FLOW_ECO_SETTINGS) \
@@ -123,6 +123,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	  MARFIK_ODB_IN=$(abspath $(FLOW_RESULTS))/5_3_fillcell.odb MARFIK_SDC_IN=$(abspath $(FLOW_RESULTS))/5_route.sdc \
 	  MARFIK_ODB_OUT=$(abspath $(FLOW_RESULTS))/5_4_eco.odb MARFIK_SPEF_TMP=$(abspath $(FLOW_RESULTS))/5_4_eco.spef \
 	  MARFIK_REPORT=$(abspath $(FLOW_REPORTS))/5_4_eco.rpt MARFIK_DRC_REPORT=$(abspath $(FLOW_REPORTS))/5_4_eco_drc.rpt \
+	  MARFIK_TOUCHED=$(abspath $(FLOW_REPORTS))/5_4_eco_touched.txt \
 	  MARFIK_RCX_RULES=$(FLOW_RCX_RULES)
 	test -f $(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
