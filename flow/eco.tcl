@@ -208,7 +208,7 @@ proc apply_wires {path} {
         dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3]]
       }
       point_ext {
-        dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3] [lindex $fields 4] 0]
+        dict set ids [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3] [lindex $fields 4]]
       }
       tech_via {
         dict set ids [lindex $fields 1] [$encoder addTechVia [$tech findVia [lindex $fields 2]]]
