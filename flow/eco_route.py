@@ -16,6 +16,38 @@ design = openroad.Design(tech)
 design.readDef(env["MARFIK_ROUTE_DEF"])
 block = design.getBlock()
 
+# Patches (the router's min-area rectangles) are not shapes of the path
+# iterator: each follows a point, on the layer that the wire is on there.
+def patches(wire):
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return found
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer is not None and layer.getName() == bottom.getName() else bottom
+        elif opcode == odb.dbWireDecoder.RECT:
+            # getRect has no Python binding: the four offsets follow the
+            # opcode in the wire's own data
+            start = decoder.getJunctionId()
+            offsets = [wire.getData(start + index) for index in range(4)]
+            found.append((layer, point[0] + offsets[0], point[1] + offsets[1],
+                          point[0] + offsets[2], point[1] + offsets[3]))
+
+
 with open(env["MARFIK_ROUTE_NETS"]) as file:
     touched = set(file.read().split())
 with open(env["MARFIK_ROUTE_INSTS"]) as file:
@@ -63,11 +95,16 @@ def near_change(wire):
                     continue
             elif shape.getTechLayer().getName() not in low_layers:
                 continue
-            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            for column in range(box[0] // bin_size, box[2] // bin_size + 1):
-                for row in range(box[1] // bin_size, box[3] // bin_size + 1):
-                    if any(overlaps(box, area) for area in bins.get((column, row), ())):
-                        return True
+            if in_area((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())):
+                return True
+    return any(layer.getName() in low_layers and in_area(box) for layer, *box in patches(wire))
+
+
+def in_area(box):
+    for column in range(box[0] // bin_size, box[2] // bin_size + 1):
+        for row in range(box[1] // bin_size, box[3] // bin_size + 1):
+            if any(overlaps(box, area) for area in bins.get((column, row), ())):
+                return True
     return False
 
 
@@ -113,6 +150,9 @@ for net in block.getNets():
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             shapes += 1
+    for layer, *box in patches(wire):
+        odb.dbSBox_create(swire, layer, *box, "NONE")
+        shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
@@ -192,8 +232,6 @@ with open(env["MARFIK_ROUTE_WIRES"], "w") as out:
             elif kind == "tech_via":
                 fields = [decoder.getJunctionId(), decoder.getTechVia().getName()]
             elif kind == "rect":
-                # getRect has no Python binding: the four offsets follow the
-                # opcode in the wire's own data
                 start = decoder.getJunctionId()
                 fields = [wire.getData(start + offset) for offset in range(4)]
             elif kind == "iterm":

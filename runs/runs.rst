@@ -192,6 +192,15 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 0 (router), DRC pass, antenna 0
      - 2359 x 1179 um, 64.4%
+   * - G10
+     - ``8a88d81`` (flow of ``1aeac4d``, then the new ECO stage)
+     - detailed route, then three trials of the ECO stage that routes only what it touches (no sign-off); the second ended with 57 open nets, found by ``make eco-wires``
+     - +0.350 (ECO stage's own figure)
+     -
+     - +0.029 (ECO stage's own figure)
+     - 0
+     - 0 (router)
+     - 2359 x 1179 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
 (G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8 and G9), ``area_power.rst`` (the area and

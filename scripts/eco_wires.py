@@ -23,6 +23,28 @@ def shapes(net):
                 else:
                     found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax()))
+        # patches, which the path iterator leaves out; getRect has no Python
+        # binding, so the offsets are read from the wire's data
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        layer, point = "", None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode == odb.dbWireDecoder.PATH:
+                layer = decoder.getLayer().getName()
+            elif opcode == odb.dbWireDecoder.POINT:
+                point = decoder.getPoint()
+            elif opcode == odb.dbWireDecoder.POINT_EXT:
+                point = decoder.getPoint_ext()[:2]
+            elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+                layer = ""
+            elif opcode == odb.dbWireDecoder.RECT:
+                start = decoder.getJunctionId()
+                offsets = [wire.getData(start + index) for index in range(4)]
+                found.append(("patch", layer, point[0] + offsets[0], point[1] + offsets[1],
+                              point[0] + offsets[2], point[1] + offsets[3]))
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia():
