@@ -151,6 +151,10 @@ proc route_held {nets insts} {
     close $file
     puts $::report "routing pass $pass: violations left, [llength $more] more nets routed again"
     set nets [lsort -unique [concat $nets $more]]
+    # with nothing to add, the next pass would repeat this one: go to the last
+    if {![llength $more] && $pass < $passes - 1} {
+      set pass [expr {$passes - 1}]
+    }
   }
   set routed [apply_wires $work.wires]
   puts $::report "routing pass $pass: [llength $nets] nets asked, [llength $routed] routed with their neighbours"

@@ -184,7 +184,18 @@ with open(env["MARFIK_DRC_REPORT"]) as file:
     report = file.read()
 violations = report.count("violation type")
 if violations:
-    named = set(re.findall(r"net:(\S+)", report)) - routed
+    named = set(re.findall(r"net:(\S+)", report))
+    # a miss against a cell's pin or obstruction names the cell: its nets go too
+    for name in set(re.findall(r"inst:(\S+)", report)):
+        inst = block.findInst(name.replace("\\", ""))
+        inst = inst or block.findInst(name)
+        if inst is None:
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+                named.add(net.getName())
+    named -= routed
     with open(env["MARFIK_ROUTE_WIRES"] + ".more", "w") as out:
         out.write("\n".join(sorted(named)) + "\n")
     print(f"eco_route: {violations} violations left, {len(named)} more nets named in them")

@@ -201,8 +201,17 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 0 (router)
      - 2359 x 1179 um
+   * - G11
+     - ``8a88d81`` (flow ``bcc99ef``)
+     - GDS, full sign-off (``make signoff``), fail on routing (95 misses) and LVS (6 shorts) between routed and held nets, since the held nets lost their patches
+     - +0.350 (ECO stage's own figure)
+     -
+     - +0.029 (ECO stage's own figure)
+     - 0
+     - 95 (sign-off's routing check)
+     - 2359 x 1179 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8 and G9), ``area_power.rst`` (the area and
-power account of g10). ``signoff.csv`` holds the figures of
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11 and G12), ``area_power.rst``
+(the area and power account of G12). ``signoff.csv`` holds the figures of
 G9's sign-off, written by ``signoff run --record`` from ``make signoff``.
