@@ -8,8 +8,9 @@ the registers and the two loadable SRAMs from the north edge, where the clock, r
 What is seen at the ports and registers is in the interface specification. These notes cover what the chip
 team needs to place, power, clock, constrain and test the block.
 
-Every figure here is from run G9, the signed-off build, except those of the hand-off views, which come from
-run G10, and each table that holds one says so. G9's sign-off verdict and what no check judged are given under
+The figures of the hand-off views are from run G12, the release 1.2 build, and the others from run G9, the
+release 1.1 build, whose flow up to detailed routing G12 repeats (they differ in the ECO stage). Each table
+that holds one says so. G9's sign-off verdict and what no check judged are given under
 Not judged. Limits that come from the specification are called the specification's.
 
 Outline and pins
@@ -331,7 +332,7 @@ The top should therefore clock the registers next to the block at the block's in
 ``core_clk`` pin, that is about 2.61 ns later than the pin at the slow corner, 1.67 ns at the typical and
 1.15 ns at the fast (run G9). The Liberty models carry this as the minimum and maximum clock tree path of
 each clock. A top that treats the block's clock pin as an ordinary sink sees large hold requirements at the
-inputs. For example, run G10's slow models ask for 1.57 ns of hold on ``pilot_valid`` after ``core_clk`` at
+inputs. For example, run G12's slow models ask for 1.57 ns of hold on ``pilot_valid`` after ``core_clk`` at
 the pin, with the sign-off's edges.
 
 Resets
@@ -547,17 +548,16 @@ each pin and clock and ignores a second one of the same type, so its hold analys
 
 Every arc is the block's own derated timing as the sign-off times it: the signed-off extraction, 5% early and
 late derates on cells and nets, and port delays of zero against the clock edge at the block's clock pin.
-OpenSTA's ``write_timing_model`` cannot give this. Run G10 is a rebuild of release 1.1's commit, whose flow
-stopped in the ECO stage, and the figures of this section come from its routed database before that stage. On
-it, at the slow corner, ``write_timing_model`` wrote the same file, byte for byte, with the SDC's derates and
+OpenSTA's ``write_timing_model`` cannot give this. Run G10 is a rebuild of release 1.1's commit, and on its
+routed database before the ECO stage, at the slow corner, ``write_timing_model`` wrote the same file, byte for byte, with the SDC's derates and
 with derates of 1.0, and both ask for 0.786 ns of hold at ``pilot_gap[15]``, the figure without derates. So
 ``make handoff`` takes only the cell, its pins and the clock tree paths from that file, and writes every port
 arc again from derated static timing of the routed block (``flow/handoff.tcl``, which says so in each file's
 first line).
 
-The derates move the arcs a long way. In run G10 the hold arc at ``pilot_gap[15]`` is 0.980 ns at the slow
+The derates move the arcs a long way. In run G12 the hold arc at ``pilot_gap[15]`` is 0.981 ns at the slow
 corner, 195 ps more than without derates, and 0.571 ns at the fast corner (80 ps more). The earliest change
-of ``pilot_ready`` comes 205 ps (slow) and 85 ps (fast) before its clock-to-output without derates, and its
+of ``pilot_ready`` comes 195 ps (slow) and 81 ps (fast) before its clock-to-output without derates, and its
 latest as much after. The largest move of a setup arc is 263 ps at the slow corner (``pilot_valid``).
 
 Uncertainty is not in the models. The top applies its own, and the block was closed with 0.21 ns for setup
@@ -583,7 +583,7 @@ corner, found by the same ``at_mean_arrival`` that the sign-off's session for th
 SDC a mode kept the slow corner's pin at every corner, and at the fast corner that pin arrived 12 ps after the
 mean.
 
-.. list-table:: Mean arrival and reference pin of each stand-alone SDC, run G10, both modes
+.. list-table:: Mean arrival and reference pin of each stand-alone SDC, run G12, both modes
    :header-rows: 1
 
    * - clock
@@ -592,16 +592,16 @@ mean.
      - reference pin from the mean (ps)
    * - ``core_clk``
      - slow
-     - 2.6154
-     - +0.010
+     - 2.6185
+     - -0.047
    * - ``core_clk``
      - typical
-     - 1.6669
-     - +0.003
+     - 1.6689
+     - +0.001
    * - ``core_clk``
      - fast
-     - 1.1459
-     - -0.005
+     - 1.1472
+     - -0.006
    * - ``apb_pclk``
      - slow
      - 0.4357
@@ -623,7 +623,7 @@ register nearest the mean arrival at its corner. Given the fast SDC with the slo
 file had it, it failed on that pin, which in run G10 arrives 19.8 ps before the mean at the fast corner.
 Pessimism below is the model's margin over the timing.
 
-.. list-table:: Model arcs against derated static timing, run G10
+.. list-table:: Model arcs against derated static timing, run G12
    :header-rows: 1
 
    * - corner
@@ -656,16 +656,16 @@ The arcs agree with that timing to the rounding of their five digits, which ``ma
 In a copy with ``pilot_ready``'s early clock-to-output at the fast corner moved 50 ps late and
 ``pilot_i[0]``'s setup at the slow corner moved 50 ps early, the check fails on exactly those four arcs (both
 edges of each), as it must. Read by OpenSTA as a top reads them, with both models of a corner as its minimum
-and maximum library and the block as one instance, the models of run G10 gave every port arc within 0.014 ps
-of the same timing. That was a run of its own, which the check does not repeat. The models have no arc at
+and maximum library and the block as one instance, the models of run G10 (before its ECO stage) gave every
+port arc within 0.014 ps of the same timing. That was a run of its own, which the check does not repeat, and it
+was not repeated on G12. The models have no arc at
 ``apb_paddr[1:0]``, which reach no register in the block.
 
-For run G10 the database before the ECO stage (``5_route.odb``) was streamed to GDS with the flow's own GDS
-step, and of the sign-off only its ``parasitics`` and ``slack`` checks were run on it. The constraints that
-the sign-off's timing read at every mode and corner name the same reference pins as the stand-alone SDCs and
-differ from them only in the unit in which ``set_load`` is written. That timing found -0.211 ns of setup at
-the slow corner on one path, as a database before the ECO stage may, and +0.030 ns of hold. The release run's
-views and figures replace these.
+For run G12 the views were written by ``make handoff`` from the signed-off routed database and its sign-off
+extraction, and ``make check-views`` passed, and failed on the spoiled models, in the same build. On G10's
+database before its ECO stage, the constraints that the sign-off's timing read at every mode and corner named
+the same reference pins as the stand-alone SDCs. That comparison was not repeated on G12, where the check's
+own rule on the reference pins passed.
 
 The Liberty models carry timing only, so the top's power analysis takes the block's own figure or its netlist
 with the typical SPEF. There is no typical Liberty model and no model of the shift mode. Timing in the shift

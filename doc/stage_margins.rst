@@ -435,3 +435,41 @@ Hold
 The flow repairs hold at both corners with a margin of 0.03 ns
 (``HOLD_SLACK_MARGIN``), on top of the 0.05 ns of hold uncertainty in the
 constraints.
+
+Run G12
+-------
+
+Run G12 has the ECO stage that routes only the nets that it touches, and was judged by the margins fixed
+before G7, unchanged (``runs/stage_slack_g12.csv``). Its flow up to detailed routing is G9's, and the ECO stage
+moved the sign-off mean of the worst 1% from 0.615 to 0.611 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G12 stage (ns)
+     - G12 sign-off (ns)
+     - G12 difference (ns)
+     - Margin (ns)
+   * - synthesis
+     - -0.245
+     - 0.611
+     - -0.856
+     - 0.90
+   * - placement
+     - 0.102
+     - 0.611
+     - -0.509
+     - 0.60
+   * - clock tree
+     - 0.605
+     - 0.611
+     - -0.006
+     - 0.40
+   * - global route
+     - 0.128
+     - 0.611
+     - -0.484
+     - 0.60
+
+The changed ECO stage moves no stage by more than 4 ps against G9, so the margins were not derived again.

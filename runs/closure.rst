@@ -581,6 +581,186 @@ shortened:
                                  -0.0985    1.2676   library hold time
                                             0.0302   slack (MET)
 
-Left open on G9: the ECO stage reroutes the whole block in each round, where only the touched nets need it,
-and the global-route estimate stays about 0.5 ns pessimistic at placement and global route against
+Left open on G9: the ECO stage reroutes the whole block in each round, where only the touched nets need it
+(closed in G12, below), and the global-route estimate stays about 0.5 ns pessimistic at placement and global route against
 sign-off (the Stage margins document). The layout picture in ``routed.png`` is G9's.
+
+ECO stage routing only what it touches (run G10)
+------------------------------------------------
+
+Up to G9 the ECO stage's detailed route ran over the whole block, so an ECO of 72 cells moved the wires of
+every net. Two causes stood behind that. ``global_route -end_incremental`` destroys the wires of every net,
+not only of the nets that it routes again: on G10's routed block, 87,202 nets had wires before it and none
+after. And the detailed router rips up and reroutes any regular net in its windows, whatever the wire type.
+The stage now detaches every wire before ``global_route -end_incremental`` and attaches it again after, and
+routes the touched nets in an OpenROAD session of its own (``flow/eco_route.py``). That session reads the block
+from DEF, turns every other net's wires into special wiring of the same shapes, which the router routes around
+and never moves, routes the touched nets from the block's own guides, and writes their wires one decoder step
+a line. The ECO session encodes them again on its own database. Nothing else in the database changes.
+
+Run G10 rebuilt ``1aeac4d`` (release 1.1's commit) at 10 flow threads, in a clean cache folder, up to
+detailed routing, which repeated G9 to the digit (the same ECO input, ``before setup -0.211 ns, hold 0.030
+ns``, the same 20 resized and 52 added cells and 142 nets with changed pins). The new stage was then developed
+on G10's routed database, in four attempts:
+
+1. Only the 142 touched nets routed. The router left 71 Metal2 violations (46 shorts and 25 spacing misses)
+   from its sixth iteration on, with each stubborn-tile iteration taking over three minutes, and the attempt
+   was stopped. The held wires of other nets covered the access points of the new and resized cells' pins.
+2. The nets with wires on Metal1 or Metal2 over a changed cell, or within three Metal2 tracks of it (318
+   neighbours), routed with the touched nets, and the nets named in violations that the router leaves added
+   for another pass, five router iterations a pass and 64 in the last. The misses went from 76 to 19 to 3 to
+   none in four passes. One antenna repair (8 nets, 16 diodes) took two more passes. The stage read setup
+   +0.350 ns and hold +0.029 ns after one round, with 584 nets routed in 23.6 minutes. But ``make eco-wires``
+   (below) failed on it: 59 nets outside the routed list had changed, 57 of them left without wires (among
+   them 9 clock-tree nets) and 2 (``pilot_valid`` and ``net1230``) with wires drawn along global-route cells.
+   The stage's repairs and ``repair_antennas`` work on the global routes and drop or redraw the wires of a
+   few nets that they do not change.
+3. Every signal net left without wires is now routed with the touched nets, every net whose wire is not the
+   one that it had before ``repair_antennas`` is routed again, and the stage fails on any net without
+   wires. This attempt found 2 such nets before routing and stopped after its fourth pass, in the encoding of
+   the one extended point, since Tcl binds ``addPoint`` with an extension only in its three-argument form.
+4. With that fixed (``bcc99ef``), the stage was not run again on G10, because run G11, started from a clean
+   checkout of that commit, runs it anyway.
+
+``make eco-wires`` (``scripts/eco_wires.py``) compares the shapes of every net's wires and vias before the
+stage (``5_3_fillcell.odb``) and after it (``5_4_eco.odb``) and fails on any net that changed without being in
+the stage's list of routed nets (``5_4_eco_touched.txt``). It passed on an unchanged database, failed on a copy
+with one untouched net moved by one Metal2 track, which ``make eco-wires`` runs every time, and failed on
+attempt 2 above, which is how that fault was found.
+
+The stage's run time did not fall. Each routing pass reads the block from DEF and computes pin access for all
+87,593 instances, about 3 minutes before the router starts, and G10 needed six passes, so the stage took
+23.6 minutes against G9's 24. What it gains is that 584 of 87,230 nets change, not all of them.
+
+Run G11
+-------
+
+Run G11 was ``make signoff FLOW_THREADS=10 SIGNOFF_CORES=12`` on a clean checkout of ``bcc99ef``, with
+``build/`` linked to an empty cache folder, started at 02:22. Its flow repeated G10 up to the ECO stage, and
+the ECO stage ran as designed:
+
+::
+
+    before   setup -0.211 ns, hold 0.030 ns, worst slew slack 0.184 ns, worst load slack 20.78 fF (counted misses: slew 0, load 0)
+    round 1: cells resized 20, cells added 52, nets rerouted 142
+    round 1: nets without wires before routing 144
+    routing pass 1: violations left, 64 more nets routed again
+    routing pass 2: violations left, 15 more nets routed again
+    routing pass 3: violations left, 3 more nets routed again
+    routing pass 4: 226 nets asked, 544 routed with their neighbours
+    round 1: antenna repair 1, nets rerouted 66
+    routing pass 1: violations left, 4 more nets routed again
+    routing pass 2: violations left, 2 more nets routed again
+    routing pass 3: 72 nets asked, 115 routed with their neighbours
+    round 1  setup 0.350 ns, hold 0.029 ns, worst slew slack 0.288 ns, worst load slack 50.77 fF (counted misses: slew 0, load 0)
+    stage: nets routed again 645, run time 26.3 min
+
+The 144 nets without wires are the 142 whose pins changed and 2 that the repairs left without wires. The
+antenna repair changed the wires of 58 nets besides the 8 that gained diodes, and all 66 were routed again.
+``scripts/eco_wires.py`` found 562 nets changed, every one of them in the routed list. The sign-off then failed
+on routing and LVS:
+
+::
+
+    FAIL  routing      4 of 9 items passed, 559 s
+            fail rules/Metal_Spacing/Metal2: 84 in .../routing/violations.txt: _004559_ and net22170 at 893.280 174.485 um, ...
+            fail rules/Metal_Spacing/Metal4: 5 in .../routing/violations.txt: ...
+            fail rules/Short/Metal2: 1 in .../routing/violations.txt: _117143_ and g_lane[0].u_lane.load_rate[38] at 2029.440 485.467 um
+            fail rules/Short/Metal3: 5 in .../routing/violations.txt: ...
+    FAIL  lvs          11 of 12 items passed, 718 s
+            fail shorts: 6 shorts: ...
+
+Each of the 95 misses lies between a net that the stage routed and one that it held. At the short on Metal2,
+the held net ``_117143_`` has a min-area patch, ``RECT ( -100 -570 100 0 )`` at its Via1 (Metal2 from 485.370
+to 485.940 um), and the routed ``load_rate[38]`` runs through it. The path iterator that turned held wires
+into special wiring yields segments and vias but not the router's patches, so the routing session never saw
+the 143,599 patches of the block, and its own check ended clean. The misses are our stage's, not the router's.
+``scripts/eco_wires.py`` used the same iterator, so it did not compare patches either.
+
+The fix (``43bd7b4``) reads each held wire's patches from the wire's own steps and holds them too, and the
+wire comparison includes them. The checks of G11's sign-off that had ended passed, among them slack in all 36
+mode and corner combinations, electrical, antenna, power and IR drop. Its DRC was stopped unfinished when run
+G12 started.
+
+Run G12
+-------
+
+Run G12 is G11's build taken on at ``fb79b7c``. The stages up to detailed routing have the same input content
+at ``bcc99ef`` and ``fb79b7c``, so their content hashes held, and ``make signoff FLOW_THREADS=10
+SIGNOFF_CORES=12`` started at the ECO stage, as release 1.0's run G4 did. A first attempt at ``43bd7b4``
+(patches held) got to a fourth routing pass that left 2 Metal1 spacing misses of a clock net
+(``clknet_1_0_0_g_lane[0].u_lane.u_phase_acc.step_clk``) against the clock buffer
+``clkbuf_3_1_0_g_lane[0].u_lane.u_phase_acc.step_clk``, and named no net that was not already routed, so the
+next pass would have repeated it. It was stopped, and ``fb79b7c`` adds the nets of any cell that a miss names
+and goes straight to the last pass when a pass adds nothing. The ECO stage then read
+
+::
+
+    before   setup -0.211 ns, hold 0.030 ns, worst slew slack 0.184 ns, worst load slack 20.78 fF (counted misses: slew 0, load 0)
+    round 1: cells resized 20, cells added 52, nets rerouted 142
+    round 1: nets without wires before routing 144
+    routing pass 1: violations left, 68 more nets routed again
+    routing pass 2: violations left, 16 more nets routed again
+    routing pass 3: violations left, 4 more nets routed again
+    routing pass 4: 232 nets asked, 566 routed with their neighbours
+    round 1: antenna repair 1, nets rerouted 66
+    routing pass 1: violations left, 4 more nets routed again
+    routing pass 2: 70 nets asked, 116 routed with their neighbours
+    round 1  setup 0.349 ns, hold 0.029 ns, worst slew slack 0.288 ns, worst load slack 50.77 fF (counted misses: slew 0, load 0)
+    stage: nets routed again 669, run time 30.1 min
+
+With the patches held, 334 neighbours lie near the 72 changed cells (318 without them). The antenna repair
+inserted 16 diodes on 8 nets and changed the wires of 58 more, and all 66 were routed again. Of the 669 nets
+that the stage routed, ``make eco-wires`` found 582 changed and 87 the same as before, and no other net of the
+87,282 changed.
+
+The sign-off ended
+
+::
+
+    SIGNOFF PASS marfik_cpi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check passed and failed on its spoiled input: scan shift through all 8 chains, the four-state
+simulation, the clock-tree report, the layer RC table within 2.1% of OpenRCX on Metal2 to Metal5 and within
+0.4% on Via1 to Via3 (``layer_rc_g12.csv``), the stage slack within every margin (``stage_slack_g12.csv``), the
+lane density (``lane_density_g12.csv``), the ECO stage's wire comparison and the area and power account
+(``area_power_g12.csv``).
+
+.. list-table:: Runs G9 and G12
+   :header-rows: 1
+
+   * - figure
+     - G9 (flow ``311c187``)
+     - G12 (flow ``fb79b7c``)
+   * - sign-off
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - setup, ``func``, slow corner
+     - +0.417 ns
+     - +0.349 ns
+   * - hold, both modes, fast corner
+     - +0.030 ns
+     - +0.029 ns (typical +0.098, slow +0.166)
+   * - ECO stage
+     - 20 resized, 52 added; every net routed again, 24 min
+     - 20 resized, 52 added; 669 nets routed again and 582 changed, 30.1 min
+   * - worst load and slew, slow corner
+     - 13.46 fF, 2.148 ns
+     - 13.23 fF, 2.098 ns
+   * - stage slack (margins 0.90, 0.60, 0.40, 0.60 ns)
+     - synthesis -0.860, placement -0.513, clock tree -0.009, global route -0.487 ns
+     - synthesis -0.856, placement -0.509, clock tree -0.006, global route -0.484 ns
+   * - placed cells, workload power, IR drop
+     - 87,608, 101.1 mW, 0.68%
+     - 87,603, 101.1 mW, 0.68%
+
+With every other net's wires kept, the ECO's routed result reads what its repair saw (+0.349 ns at the ECO
+stage and at sign-off), where G9's full reroute moved it from +0.403 to +0.417 ns. The worst setup path is now
+``u_regs.addr_copy[7]`` into the weight SRAM's address register ``u_ls.u_weight_ram.addr_q[3]``, and the worst
+hold path is G9's, ``u_sequencer.sum_count[3]`` into ``u_cordic.tag[3]``. The stage margins were not changed:
+every stage lies within the margins fixed before G7, and moved by at most 4 ps against G9. The layout picture
+in ``routed.png`` is G12's.
+
+Left open on G12: the ECO stage takes longer than a full reroute (six routing passes, each reading the block
+from DEF and computing pin access first), and adds the nets that its misses name rather than resolving them
+against held wires.

@@ -1,3 +1,142 @@
+Release 1.2
+===========
+
+Release 1.2 of ``marfik_cpi`` is run G12 (RTL ``8a88d81``, flow ``fb79b7c``), and it is signed off. Its build
+began as run G11, ``make signoff FLOW_THREADS=10 SIGNOFF_CORES=12`` on a clean checkout of ``bcc99ef`` with
+``build/`` linked to an empty cache folder. G11's sign-off failed on the ECO stage's routing (``closure.rst``),
+and the stage was fixed twice. No input of the stages up to detailed routing changed between ``bcc99ef`` and
+``fb79b7c``, so their content hashes held, and ``make signoff`` at ``fb79b7c``, at the same thread counts,
+started at the ECO stage, as release 1.0's run G4 did. It ended ``SIGNOFF PASS marfik_cpi: 29 passed`` with
+every own check passing and failing on its spoiled input. On the same build,
+``signoff run signoff/marfik_cpi.toml --release -j 10 --out build/signoff/release`` ended
+
+::
+
+    SIGNOFF PASS marfik_cpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Stages of run G12, wall time
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis (Yosys, ``1_2_yosys``), in G11
+     - 1 min 2 s
+     - 154,842 cells
+   * - floorplan, grid and macros, in G11
+     - 16 s
+     -
+   * - global placement (with scan stitching and pins), in G11
+     - 6 min 42 s
+     -
+   * - SRAM pins, placement repair and detailed placement, in G11
+     - 58 s
+     -
+   * - clock tree, in G11
+     - 2 min 52 s
+     -
+   * - global route with repair, in G11
+     - 3 min 2 s
+     - no overflow
+   * - detailed route with antenna repair, fillers, in G11
+     - 15 min 51 s
+     - no router violation
+   * - ECO stage, one round
+     - 30 min 6 s
+     - -0.211 ns before, +0.349 ns after; 669 nets routed again
+   * - metal fill, extraction, GDS
+     - 4 min
+     -
+   * - ``signoff run --record``
+     - 47 min (DRC 2,689 s)
+     - ``SIGNOFF PASS``, 29 passed
+   * - own checks
+     - 9 min
+     - all pass, and all fail on their spoiled inputs
+   * - ``signoff run --release``, beside the above
+     - 15 min 25 s
+     - ``SIGNOFF PASS``, 30 passed
+   * - ``make handoff``, ``make check-views``, beside the above
+     - 13 min 32 s together
+     - views written; check passes, and fails on the spoiled models
+
+.. list-table:: Setup and hold of run G12 (ns), worst endpoint
+   :header-rows: 1
+
+   * - corner
+     - setup, ``func``
+     - setup, ``shift``
+     - hold, ``func``
+     - hold, ``shift``
+   * - slow, 1.08 V, 125 C
+     - +0.349
+     - +26.245
+     - +0.166
+     - +0.200
+   * - typical, 1.20 V, 25 C
+     - +1.595
+     - +27.593
+     - +0.098
+     - +0.098
+   * - fast, 1.32 V, -40 C
+     - +2.192
+     - +28.345
+     - +0.029
+     - +0.029
+
+The worst setup path runs from ``u_regs.addr_copy[7]`` into the weight SRAM's address register
+``u_ls.u_weight_ram.addr_q[3]``, and the worst hold path from ``u_sequencer.sum_count[3]`` into
+``u_cordic.tag[3]``, as in G9.
+
+The view check compares each model arc with derated static timing of the routed block at its corner
+(``build/handoff/check/check_views.txt``). Pessimism is the model's margin over that timing, and an arc more
+than 1 ps optimistic fails:
+
+.. list-table:: View check of run G12
+   :header-rows: 1
+
+   * - corner
+     - side
+     - arcs
+     - least pessimism
+     - most pessimism
+     - derates add, at most
+   * - slow
+     - early (hold, early clock-to-output)
+     - 668
+     - -0.00 ps
+     - +0.01 ps
+     - 204.2 ps
+   * - slow
+     - late (setup, late clock-to-output)
+     - 676
+     - -0.00 ps
+     - +0.01 ps
+     - 262.9 ps
+   * - fast
+     - early
+     - 668
+     - -0.00 ps
+     - +0.01 ps
+     - 84.2 ps
+   * - fast
+     - late
+     - 676
+     - -0.00 ps
+     - +0.01 ps
+     - 111.9 ps
+
+With ``pilot_ready``'s early clock-to-output at the fast corner moved 50 ps late and ``pilot_i[0]``'s setup at
+the slow corner moved 50 ps early, the check fails on exactly those four arcs.
+
+Not run or not judged on this release: a ``make signoff`` from a clean checkout of ``fb79b7c`` itself (the
+stages before the ECO stage come from ``bcc99ef``'s checkout, with equal input content); the kit's extra DRC
+rules and the density check, which sign-off leaves out for a release of over 10,000 cells; anything inside
+the SRAM macros, which LVS and DRC read as the kit's black boxes; the models' arcs outside a quarter to twice
+the sign-off's input edges, and their clock-tree path arcs, which carry no derates. Five mutants survive the
+bench (93.3% of all mutants and 85% of the control mutants are caught), which the sign-off's mutant check
+accepts.
+
 Release 1.1
 ===========
 

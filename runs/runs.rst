@@ -210,8 +210,17 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 95 (sign-off's routing check)
      - 2359 x 1179 um
+   * - G12
+     - ``8a88d81`` (flow ``fb79b7c``, G11's build from the ECO stage on)
+     - GDS, full sign-off (``make signoff``), ``SIGNOFF PASS``; every own check passed; release 1.2
+     - +0.349
+     - 0
+     - +0.029
+     - 0
+     - 0 (router), DRC pass, antenna 0
+     - 2359 x 1179 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
 (G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11 and G12), ``area_power.rst``
 (the area and power account of G12). ``signoff.csv`` holds the figures of
-G9's sign-off, written by ``signoff run --record`` from ``make signoff``.
+G12's sign-off, written by ``signoff run --record`` from ``make signoff``.
