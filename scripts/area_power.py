@@ -286,7 +286,7 @@ def signoff_figures(report):
 def liberty_files(signoff):
     """The typical standard cells and the SRAM models that the sign-off's power session read. It
     keeps those beside the session: the kit's, with each A_DOUT arc made combinational. With the
-    kit's own the total read 0.17% lower on run g10."""
+    kit's own the total read 0.17% lower on run G10 before its ECO stage."""
     try:
         stdcells = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib" / f"sg13g2_stdcell_{CORNER}.lib"
     except KeyError as missing:
