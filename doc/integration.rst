@@ -352,7 +352,8 @@ a clean level. The release needs the domain's clock to run.
      - in test mode (``scan_mode`` = 1)
    * - ``core_rst_n``
      - ``core_clk``
-     - ``pilot_ready`` rises at the third ``core_clk`` edge after ``core_rst_n`` rises
+     - ``pilot_ready`` goes high at the third ``core_clk`` edge after ``core_rst_n`` rises, so the first symbol
+       can be accepted at the fourth
      - passed straight to the registers
    * - ``apb_presetn``
      - ``apb_pclk``

@@ -49,8 +49,7 @@ Pilot link
 A symbol is accepted at a rising edge of ``core_clk`` with ``pilot_valid`` and ``pilot_ready`` high. At most one
 symbol is accepted per cycle, and ``pilot_valid`` may drop in any cycle. ``pilot_ready`` is high while the core
 is out of reset, CTRL.ENABLE is set and no block sequence is running. It goes low in the cycle after the
-36th symbol of a block is accepted and stays low until sweep 2 of that block ends, and then until the result
-queue has room again if it was full.
+36th symbol of a block is accepted and stays low until sweep 2 of that block ends.
 
 Framing:
 
@@ -74,9 +73,9 @@ Result link
 
 A record is taken at a rising edge with ``result_valid`` and ``result_ready`` high. ``result_valid`` stays
 high, and ``result_kind``, ``result_block`` and ``result_data`` stay unchanged, until the record is taken. The
-queue holds four records. When it is full, the sequence waits before it queues the next record, so
-``pilot_ready`` stays low longer and no record is lost. The live update latency of 24 cycles holds only while
-``result_ready`` is high.
+queue holds four records. When it is full, the sequence waits before it queues its next record, so no record
+is lost and the sequence ends later. A full queue does not hold ``pilot_ready``; the next block's records wait
+for room. The live update latency of 24 cycles holds only while ``result_ready`` is high.
 
 Result records
 --------------
@@ -101,7 +100,8 @@ Registers
 ---------
 
 Every register is 32 bits wide and is reached with a 32-bit access. Reserved bits read 0 and ignore writes. An
-address outside the map reads 0, ignores a write and responds with ``apb_pslverr``.
+address outside the map reads 0, ignores a write and responds with ``apb_pslverr``. A write to a read-only
+register is ignored and ends without ``apb_pslverr``.
 
 ======  ===========  ======  ==========  ============================================================
 offset  name         access  reset       fields
@@ -134,19 +134,22 @@ The error counters are cleared by any write (RW1C here means a write of any valu
 The SRAM windows map a 64-bit word to two 32-bit locations. In the weight window (0x800 to 0xFFF), address bits
 [10:3] give the word and bit 2 the half (0 for bits [31:0], 1 for bits [63:32]). In the phase window (0x400 to
 0x5FF), bits [8:3] give the word and bit 2 the half. Addresses 0x044 to 0x3FF and 0x600 to 0x7FF are outside the
-map. A write changes only its own half.
+map. A write changes only its own half. Phase words 56 to 63 belong to no slot, and the core never writes
+them.
 
 Register changes in operation:
 
-- CTRL.WINDOW and PERIOD are read when a block is committed, before its live update. A change of WINDOW clears
-  the acquired flag, so that block gets no live correction.
+- CTRL.WINDOW and PERIOD are read when a block is committed, before its live update. A commit whose window
+  differs from the previous commit's clears the acquired flag, so that block gets no live correction.
 - INIT_PHASE, INIT_FREQ and INIT_RATE are used only by CMD.LOAD_MODEL.
-- CMD.LOAD_MODEL sets the model to the start model (INIT_* as they are then), H to 0, the partial sums to
-  zero, and clears the acquired flag. It takes effect at once when no block is open and no sequence runs. If a
-  sequence runs and no block is open, it takes effect when that sequence ends. If a block is open, it waits for
-  the end of the sequence of the next block to be committed. It changes neither the block
+- CMD.LOAD_MODEL sets the model to the start model (INIT_* as they are when it takes effect), H to 0, the
+  partial sums to zero, and clears the acquired flag. It takes effect at once when no block is open and no
+  sequence runs. If a sequence runs and no block is open, it takes effect when that sequence ends. If a block
+  is open, it waits for the end of the sequence of the next block to be committed. It changes neither the block
   numbers, the slot ring, BLOCKS nor the error counters.
 - Clearing CTRL.ENABLE stops accepting symbols at once, and an open block waits.
+- While BUSY is set, STATUS, MODEL_*, BLOCKS and ERR_RESTART may show any step of the running sequence, and
+  never go back to an earlier one. Once BUSY is clear they hold the sequence's final values.
 
 Shared resources
 ----------------
@@ -165,16 +168,18 @@ queue. The weight SRAM keeps its contents, except the word being written in the 
 undefined. Around a core reset the response of a weight write does not tell whether it landed (it may end
 without an error and be lost, or end with ``apb_pslverr`` and have landed), so software reads the weights back
 after a core reset. While the core is in reset, ``pilot_ready`` and ``result_valid`` are low, and every APB access ends
-with ``apb_pslverr`` and has no effect. ``pilot_ready`` rises at the third ``core_clk`` edge after
-``core_rst_n`` rises, so a symbol offered then is accepted, and the first committed block is number 0 with
-``T = 0``. The first APB access after a core reset is served normally once the core has seen the request low,
-and an access that was waiting when the reset came ends with ``apb_pslverr``.
+with ``apb_pslverr`` and has no effect. ``pilot_ready`` goes high at the third ``core_clk`` edge
+after ``core_rst_n`` rises, so the first symbol can be accepted at the fourth, and the first committed block
+is number 0 with ``T = 0``. The first APB access after a core reset is served normally once the core has seen
+the request low, and an access that was waiting when the reset came ends with ``apb_pslverr``. An access begun
+within two ``apb_pclk`` cycles after ``core_rst_n`` rises may end with ``apb_pslverr``, and then has no effect.
 
 An APB reset (``apb_presetn`` low) alone clears the bridge and leaves the core running. ``apb_pready`` is low
 during it. An access that the core has copied but not yet served is dropped. One that the core has served is
-not repeated, and a write served so has taken effect. After ``apb_presetn`` rises the bridge starts an access
-on any cycle with ``apb_psel`` high and no access in flight, so an access whose setup phase falls in the first
-cycles after the reset is still served. The bridge leaves reset at the second ``apb_pclk`` edge after
+not repeated, and a write served so has taken effect. A register write whose request is crossing when
+``apb_presetn`` falls may still take effect, up to three ``core_clk`` cycles later. After ``apb_presetn`` rises
+the bridge starts an access on any cycle with ``apb_psel`` high and no access in flight, so an access whose
+setup phase falls in the first cycles after the reset is still served. The bridge leaves reset at the second ``apb_pclk`` edge after
 ``apb_presetn`` rises and starts no access before the sixth edge, so an access set up earlier completes exactly
 as one whose setup phase ends at that sixth edge.
 

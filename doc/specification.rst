@@ -97,9 +97,9 @@ the acquired flag. The model is held, not reset. The limit comes from the fixed 
 times too large and the rate more. Above a factor of 2 the corrections diverge. With ``D`` at most ``N / 4`` the
 factor stays below 1.5 for the slope and near 1.5 for the rate. A frame header (``D`` = 0.55) is well inside
 the limit for every window. The check uses ``N`` and ``P`` as read at the commit, and is not made for the first
-block after a reset or a model load. A change of CTRL.WINDOW is taken at the next committed block and also
-clears the acquired flag. Both a restart and a window change take effect before that block's live update, so
-it gets no live correction.
+block after a reset or a model load. A commit whose window differs from the previous commit's clears the
+acquired flag. Both a restart and a window change take effect before that block's live update, so it gets no
+live correction.
 
 Model and evaluation
 --------------------
@@ -182,7 +182,10 @@ computes them for a given ``P``.
 
 The residuals of the window come from the phase SRAM. Its word for slot ``j`` holds the block's time ``T`` in
 bits [31:0] and its residual ``e`` (s16) in bits [47:32], and bits [63:48] are zero. The live update writes the
-whole word, and the pass rewrites only the residual. Parity errors are counted only for valid slots.
+whole word, and the pass rewrites only the residual. The pass and sweep 2 read each slot's time ``T`` from bits
+[31:0] of its phase SRAM word, so a PHASES write there changes it. Software can write weight bit 63 and phase
+bits [63:48]. They are stored and read back, the core ignores them, and a live update clears [63:48] of its
+slot. Parity errors are counted only for valid slots.
 
 While the acquired flag is clear the estimator
 unwraps the residuals from position 0 outwards, ``u[0] = e[0]`` and
@@ -231,7 +234,8 @@ The three records of a block leave in this order: live coefficients, live block 
 While the sequence runs (from the edge that accepts the 36th symbol until sweep 2 ends), ``pilot_ready`` is
 low, so a block that starts early waits at its first symbol and no symbol is lost. The whole sequence takes
 691 cycles with 4 lanes and N = 56 (bench run ``test=workload``), so a block period of 727 cycles is the
-shortest that never stalls. The interface specification guarantees 760 cycles (600 with 6 lanes).
+shortest that never stalls. With 6 lanes the pass is 168 cycles shorter, and the sequence takes 523 cycles. The
+interface specification guarantees 760 cycles (600 with 6 lanes).
 
 The plan split the live update budget as follows, with three spare cycles for wire stages. As built, the
 live update takes 24 cycles (bench run ``test=workload``), the limit. The lane tree has a third stage, so that
