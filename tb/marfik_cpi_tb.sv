@@ -327,6 +327,7 @@ module marfik_cpi_tb;
 
   bit reset_checks = 1'b0;
   bit apb_reset_checks = 1'b0;
+  bit core_reset_sampled = 1'b0;
 
   // pilot_ready after a start symbol that drops a block
   bit drop_watch = 1'b0;
@@ -501,9 +502,11 @@ module marfik_cpi_tb;
         if (int'(core_cycle - sequence_start) > worst_sequence) worst_sequence = int'(core_cycle - sequence_start);
       end
 
+      // The port registers change only at core_clk edges, so at the first sample after core_rst_n falls they
+      // may still hold what the last edge gave them.
       if (!core_rst_n) begin
-        if (reset_checks && pilot_ready) fail("pilot_ready is high during the core reset");
-        if (reset_checks && result_valid) fail("result_valid is high during the core reset");
+        if (reset_checks && core_reset_sampled && pilot_ready) fail("pilot_ready is high during the core reset");
+        if (reset_checks && core_reset_sampled && result_valid) fail("result_valid is high during the core reset");
         result_waiting = 1'b0;
       end else begin
         if (!result_ready) ready_low_samples++;
@@ -533,6 +536,7 @@ module marfik_cpi_tb;
           held_data = result_data;
         end
       end
+      core_reset_sampled = !core_rst_n;
     end
   end
 
