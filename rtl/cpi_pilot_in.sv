@@ -9,6 +9,7 @@ module cpi_pilot_in
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   // pilot port
   input  logic                  pilot_valid,
@@ -82,11 +83,19 @@ module cpi_pilot_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pilot_ready <= 1'b0;
       hold_count <= '0;
     end else begin
-      pilot_ready <= enable & ~busy_next & (hold_next == 3'd0);
       hold_count <= hold_next;
+    end
+  end
+
+  // A core reset clears pilot_ready at the next edge and never between edges, where the matched filter could
+  // catch it changing
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      pilot_ready <= 1'b0;
+    end else begin
+      pilot_ready <= rst_n & enable & ~busy_next & (hold_next == 3'd0);
     end
   end
 

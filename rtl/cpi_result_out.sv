@@ -7,6 +7,7 @@ module cpi_result_out
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // from the sequencer
   input  logic        push_valid,
@@ -66,11 +67,17 @@ module cpi_result_out
     end
   end
 
-  // output register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The output register takes a core reset at the next edge, so a record on offer stays whole up to that edge.
+  // The record is cleared one edge later, once result_valid is low.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       output_full <= 1'b0;
       output_record <= '0;
+    end else if (!rst_n) begin
+      output_full <= 1'b0;
+      if (!output_full) begin
+        output_record <= '0;
+      end
     end else begin
       if (pop) begin
         output_full <= ~ring_empty | to_ring;

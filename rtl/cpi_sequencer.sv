@@ -235,10 +235,12 @@ module cpi_sequencer
   logic [SLOT_BITS-1:0]      sum_count;
   logic                      sweep1_finish;
 
-  // Largest gap P * (4 + N) / 4, with N as selected now. PERIOD and WINDOW come from the register file, so
-  // they are copied first, and a commit compares against them as they were two cycles before.
+  // Largest gap P * (4 + N) / 4. PERIOD and WINDOW come from the register file, so they are copied first, and
+  // a commit uses them as they were two cycles before. The commit takes its window from limit_window, the
+  // sample that gave gap_limit, so that the restart check, the fit and the acquired flag agree.
   logic [15:0] period_copy;
   logic [1:0]  window_copy;
+  logic [1:0]  limit_window;
 
   assign period_wide = GAP_BITS'(period_copy);
 
@@ -246,10 +248,12 @@ module cpi_sequencer
     if (!rst_n) begin
       period_copy <= '0;
       window_copy <= '0;
+      limit_window <= '0;
       gap_limit <= '0;
     end else begin
       period_copy <= period;
       window_copy <= ctrl_window;
+      limit_window <= window_copy;
       case (window_copy)
         2'd0: gap_limit <= (period_wide << 1) + period_wide;
         2'd1: gap_limit <= (period_wide << 2) + period_wide;
@@ -343,7 +347,7 @@ module cpi_sequencer
         newest_block <= blocks[7:0];
         newest_slot <= slot_next;
         slot_next <= (slot_next == SLOT_BITS'(LAST_SLOT)) ? '0 : slot_next + 1'b1;
-        window_q <= ctrl_window;
+        window_q <= limit_window;
       end
       if (clear_restart) begin
         err_restart <= 16'(block_commit & restart);
@@ -372,7 +376,7 @@ module cpi_sequencer
         end
         if (block_commit) begin
           history <= (first || restart) ? 6'd1 : (history == 6'(HISTORY_BLOCKS)) ? history : history + 1'b1;
-          acquired <= acquired & ~restart & (ctrl_window == window_q);
+          acquired <= acquired & ~restart & (limit_window == window_q);
           first <= 1'b0;
         end else if (sweep1_finish && window_full) begin
           acquired <= 1'b1;
@@ -561,9 +565,12 @@ module cpi_sequencer
   end
 
   // Stored symbols enter the lanes' symbol stage four and five cycles after rd_en, and the lanes' parity
-  // flags follow in the same cycles, so both are counted from this delay line. The cycle count restarts at
-  // the first stored symbol, so between passes it holds the last one.
+  // flags follow in the same cycles, so both are counted from this delay line. PASS_CYCLES takes the count
+  // at the pass's last stored symbol, so a read never sees a pass in progress.
+  localparam int PASS_BITS = $clog2(PASS_CYCLES + 1);
+
   logic [5:1]           read_delay;
+  logic [PASS_BITS-1:0] pass_count;
   logic                 dechirp;
   logic [3:0]           dechirp_place;
   logic [SLOT_BITS-1:0] dechirp_slot;
@@ -579,6 +586,7 @@ module cpi_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
+      pass_count <= '0;
       pass_cycles <= '0;
       dechirp_place <= '0;
       dechirp_slot <= '0;
@@ -588,7 +596,10 @@ module cpi_sequencer
         dechirp_place <= '0;
         dechirp_slot <= '0;
       end else if (dechirp) begin
-        pass_cycles <= (dechirp_slot == '0 && dechirp_place == '0) ? 16'd1 : pass_cycles + 1'b1;
+        pass_count <= (dechirp_slot == '0 && dechirp_place == '0) ? PASS_BITS'(1) : pass_count + 1'b1;
+        if (dechirp_slot == SLOT_BITS'(LAST_SLOT) && dechirp_place == 4'(SPB - 1)) begin
+          pass_cycles <= 16'(pass_count + 1'b1);
+        end
         dechirp_place <= (dechirp_place == 4'(SPB - 1)) ? '0 : dechirp_place + 1'b1;
         if (dechirp_place == 4'(SPB - 1)) begin
           dechirp_slot <= dechirp_slot + 1'b1;

@@ -41,20 +41,23 @@ module marfik_cpi
 
   // resets
   logic core_reset_n;
+  logic core_port_reset_n;
   logic apb_reset_n;
 
   cpi_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .sync_rst_n(core_reset_n)
+    .sync_rst_n(core_reset_n),
+    .test_rst_n(core_port_reset_n)
   );
 
   cpi_reset_sync u_apb_reset_sync (
     .clk(apb_pclk),
     .rst_n(apb_presetn),
     .scan_mode(scan_mode),
-    .sync_rst_n(apb_reset_n)
+    .sync_rst_n(apb_reset_n),
+    .test_rst_n()
   );
 
   // ------------------------------------------------------------------
@@ -82,6 +85,7 @@ module marfik_cpi
   cpi_pilot_in u_pilot_in (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .pilot_valid(pilot_valid),
     .pilot_ready(pilot_ready),
     .pilot_start(pilot_start),
@@ -411,6 +415,7 @@ module marfik_cpi
   cpi_result_out u_result_out (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .push_valid(push_valid),
     .push_ready(push_ready),
     .push_kind(push_kind),
