@@ -370,11 +370,13 @@ following effect at the ports.
      - ``core_rst_n`` alone
      - ``apb_presetn`` alone
    * - pilot
-     - ``pilot_ready`` is low during the reset
+     - ``pilot_ready`` falls at the first ``core_clk`` edge after ``core_rst_n`` falls. A symbol accepted at
+       that edge is cleared with the core's state.
      - unaffected
    * - result
-     - ``result_valid`` is low during the reset and the queue is cleared. A record on offer when the reset
-       arrives is withdrawn without a transfer.
+     - ``result_valid`` falls at the first ``core_clk`` edge after ``core_rst_n`` falls, and the queue is
+       cleared. A record taken at that edge is the whole record on offer. One not taken there is withdrawn
+       without a transfer.
      - unaffected
    * - APB
      - Every access during the reset ends with ``apb_pslverr`` and has no effect, and so does an access that
@@ -387,7 +389,10 @@ following effect at the ports.
        being written in the cycle of the reset.
      - The core runs on and keeps every register.
 
-The frame demodulator must therefore accept ``result_valid`` falling at a core reset. Software should read the
+Both ports change only at ``core_clk`` edges, also at a core reset, so the matched filter and the frame
+demodulator keep their port budgets through it. A fall of ``core_rst_n`` inside the setup window of an edge
+can be taken at that edge or at the next. The frame demodulator must accept ``result_valid`` falling at a core
+reset. Software should read the
 weights back after a core reset, since the response of a weight write around it does not tell whether the
 write landed. Outside a core reset, an APB access completes only while ``core_clk`` runs, because every
 register is served in the core domain. The interface specification (Resets) gives the full behaviour.

@@ -139,8 +139,10 @@ them.
 
 Register changes in operation:
 
-- CTRL.WINDOW and PERIOD are read when a block is committed, before its live update. A commit whose window
-  differs from the previous commit's clears the acquired flag, so that block gets no live correction.
+- CTRL.WINDOW and PERIOD are read when a block is committed, before its live update, and one reading serves
+  the restart check, the fit and the acquired flag. A write that the core serves at the edge that accepts the
+  36th symbol, or at the edge before, counts from the next block. A commit whose window differs from the
+  previous commit's clears the acquired flag, so that block gets no live correction.
 - INIT_PHASE, INIT_FREQ and INIT_RATE are used only by CMD.LOAD_MODEL.
 - CMD.LOAD_MODEL sets the model to the start model (INIT_* as they are when it takes effect), H to 0, the
   partial sums to zero, and clears the acquired flag. It takes effect at once when no block is open and no
@@ -167,10 +169,13 @@ A core reset (``core_rst_n`` low) clears the history, the model, every register 
 queue. The weight SRAM keeps its contents, except the word being written in the cycle of the reset, which is
 undefined. Around a core reset the response of a weight write does not tell whether it landed (it may end
 without an error and be lost, or end with ``apb_pslverr`` and have landed), so software reads the weights back
-after a core reset. While the core is in reset, ``pilot_ready`` and ``result_valid`` are low, and every APB access ends
-with ``apb_pslverr`` and has no effect. ``pilot_ready`` goes high at the third ``core_clk`` edge
-after ``core_rst_n`` rises, so the first symbol can be accepted at the fourth, and the first committed block
-is number 0 with ``T = 0``. The first APB access after a core reset is served normally once the core has seen
+after a core reset. The pilot and result ports change only at ``core_clk`` edges. The first edge after
+``core_rst_n`` falls still belongs to the traffic before the reset: a record taken there is the whole record
+on offer, and a symbol accepted there is cleared with the rest of the core's state. From that edge until the
+reset ends, ``pilot_ready`` and ``result_valid`` are low. While the core is in reset, every APB access ends
+with ``apb_pslverr`` and has no effect. ``pilot_ready`` goes high at the third ``core_clk`` edge after
+``core_rst_n`` rises, so the first symbol can be accepted at the fourth, and the first committed block is
+number 0 with ``T = 0``. The first APB access after a core reset is served normally once the core has seen
 the request low, and an access that was waiting when the reset came ends with ``apb_pslverr``. An access begun
 within two ``apb_pclk`` cycles after ``core_rst_n`` rises may end with ``apb_pslverr``, and then has no effect.
 

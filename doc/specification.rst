@@ -272,6 +272,11 @@ Clocks and resets
 asserted asynchronously and released through a two-stage synchronizer (``cpi_reset_sync``). In test mode
 (``scan_mode`` = 1) the synchronizers pass the reset port straight through.
 
+The core's port registers (``pilot_ready`` and the result output register) are the exception. They take the
+core reset through their D inputs, so ``pilot_ready`` and ``result_valid`` fall at the first ``core_clk`` edge
+after ``core_rst_n`` falls and the ports change only at clock edges. The output record is cleared one edge
+later, once ``result_valid`` is low. In test mode the reset port clears them directly.
+
 Two signals cross between the domains, each through a ``cpi_sync``: the APB bridge's four-phase request and
 acknowledge, and the core-reset status into the APB domain. The bridge's address, data and direction registers
 have no reset and hold still while the request is high, and the core copies them when its synchronized
