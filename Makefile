@@ -3,15 +3,15 @@ SHELL := /bin/bash
 CONFIG := signoff/marfik_cpi.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test cases check-cases bench function lane-clock early signoff own-checks scan-shift four-state \
+.PHONY: all test cases check-cases bench function lane-clock directed early signoff own-checks scan-shift four-state \
   clock-tree correlate-rc correlate-slack lane-density eco-wires area-power tech-setup clean
 
 all: flow-final
 
-# test command of the README and CI: the lane clock check, then the function
-# checks and the flow up to global placement side by side, on 7 and 8 of the
-# 15 cores
-test: check-cases lane-clock
+# test command of the README and CI: the lane clock check and the directed
+# tests, then the function checks and the flow up to global placement side by
+# side, on 7 and 8 of the 15 cores
+test: check-cases lane-clock directed
 	$(MAKE) -j 2 function flow-ci SIGNOFF_CORES=7 FLOW_THREADS=8
 	$(MAKE) early
 
@@ -38,6 +38,12 @@ LANE_CLOCK_JOBS ?= 4
 lane-clock:
 	python3 scripts/lane_clock.py --out build/lane_clock --jobs $(LANE_CLOCK_JOBS)
 	python3 scripts/lane_clock.py --out build/lane_clock_spoiled --jobs $(LANE_CLOCK_JOBS) --spoil
+
+# Directed tests at the ports: a core reset falling between core_clk edges, a CTRL.WINDOW write served next to
+# a commit, and PASS_CYCLES read during a pass, each also on a copy of the RTL with the other LANES
+DIRECTED_JOBS ?= 4
+directed:
+	python3 scripts/directed.py --out build/directed --jobs $(DIRECTED_JOBS)
 
 early: flow-ci
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early

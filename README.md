@@ -100,7 +100,8 @@ The test command, which CI runs, is
 It checks that the committed test cases are what the reference model gives and runs the lane clock check, then
 runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks beside the flow through
 global placement with its constraint, grid and floorplan checks (7 and 8 of the machine's 15 cores), and then
-runs `signoff run --early` on the placed database.
+runs `signoff run --early` on the placed database. The directed tests of `make directed` run after the lane
+clock check and stop the command if any of them fails or cannot run.
 
 | target | what it does |
 |---|---|
@@ -113,6 +114,7 @@ runs `signoff run --early` on the placed database.
 | `make flow-place`, `make flow-route`, `make flow-final` | the flow to a stage in `build/flow`; each stage runs again only when the content of its inputs changes |
 | `make cases`, `make bench` | regenerate `tests/cases/` from the model; run the bench |
 | `make lane-clock` | every bench run on the RTL with each lane's gated clock counted against the specification's running and stopped edges; a design with one lane's gate held open must fail |
+| `make directed` | directed tests at the ports on the RTL (`tb/marfik_cpi_directed_tb.sv`): a core reset falling inside a `core_clk` cycle, a CTRL.WINDOW write served next to a commit, and PASS_CYCLES read during a pass at 4 and 6 lanes; one PASS or FAIL line a test |
 
 Tools: the installed `signoff` command, which the project needs and whose `SIGNOFF PASS` alone is sign-off,
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout and
