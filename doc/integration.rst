@@ -341,7 +341,8 @@ Resets
 Each domain has an active-low reset that is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. The top may assert and release either reset at any time. Inside the block
 each reset is bounded by one period of its own clock and has no port budget, so the top only has to deliver
-a clean level. The release needs the domain's clock to run.
+a clean level. The release needs the domain's clock to run. ``pilot_ready`` and ``result_valid`` are defined
+from the first ``core_clk`` edge of a core reset, so ``core_clk`` must also run during the power-on reset.
 
 .. list-table:: Resets
    :header-rows: 1
