@@ -12,7 +12,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from lane_clock import CELL_MODELS, ROOT, check_cells, lane_count, sram_models
+from lane_clock import CELL_MODELS, ROOT, check_cells, lane_count, run_logged, sram_models
 
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -126,17 +126,7 @@ def build(design, rtl, out, jobs, timeout):
 def run(binary, test, lanes, data, out, timeout):
     """One test; returns (passed, lines to show, seconds)."""
     command = [str(binary), "+verilator+seed+1", f"+test={test}", f"+lanes={lanes}", f"+data={data}"]
-    log = out / f"{test}.log"
-    started = time.time()
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=ROOT)
-        text = result.stdout + result.stderr
-        status = result.returncode
-    except subprocess.TimeoutExpired:
-        text = f"timed out after {timeout} s\n"
-        status = None
-    seconds = time.time() - started
-    log.write_text(" ".join(command) + "\n" + text)
+    text, status, seconds = run_logged(command, out / f"{test}.log", timeout)
 
     lines = text.splitlines()
     verdicts = [match.groups() for match in map(VERDICT.match, lines) if match]

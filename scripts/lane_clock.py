@@ -76,11 +76,8 @@ def build(design, rtl, out, jobs, timeout):
     return out / "obj" / "bench"
 
 
-def run(binary, plusargs, period, out, lanes, timeout):
-    """One bench run; returns its name, problems, lane figures and time."""
-    name = ",".join(part.lstrip("+") for part in plusargs.split())
-    command = [str(binary), "+verilator+seed+1", *plusargs.split(), f"+period_ns={period}"]
-    log = out / f"run.{name}.log"
+def run_logged(command, log, timeout):
+    """Run a bench binary from the root; returns its output, exit status (None on a time-out) and time."""
     started = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=ROOT)
@@ -89,8 +86,15 @@ def run(binary, plusargs, period, out, lanes, timeout):
     except subprocess.TimeoutExpired:
         text = f"timed out after {timeout} s\n"
         status = None
-    seconds = time.time() - started
     log.write_text(" ".join(command) + "\n" + text)
+    return text, status, time.time() - started
+
+
+def run(binary, plusargs, period, out, lanes, timeout):
+    """One bench run; returns its name, problems, lane figures and time."""
+    name = ",".join(part.lstrip("+") for part in plusargs.split())
+    command = [str(binary), "+verilator+seed+1", *plusargs.split(), f"+period_ns={period}"]
+    text, status, seconds = run_logged(command, out / f"run.{name}.log", timeout)
 
     problems = []
     lines = text.splitlines()
