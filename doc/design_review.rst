@@ -148,8 +148,8 @@ in the sign-off's mutant check, by the sign-off's mutant numbers.
        full again.
      - ``test=malformed``: a long gap against the model, and the ERR_RESTART count
    * - R17
-     - A lane's clock gate held open (mutants 5, 91 and 106, ``lane_busy`` of lanes 2, 0 and 3 stuck at 1)
-       clocks the lane in the sweeps, between sequences and in reset. Clocked then, the lane's registers keep
+     - A lane's clock gate held open (mutants 6, 91 and 106: the ``|read_wait`` term of lane 2's
+       ``lane_busy`` stuck at 1, and ``lane_busy`` of lanes 0 and 3 stuck at 1) clocks the lane in the sweeps, between sequences and in reset. Clocked then, the lane's registers keep
        their values, except its copy of the broadcast model, which the next load replaces before it is used.
        No port, register or record changes, so only power shows it.
      - low
