@@ -175,9 +175,9 @@ with open(env["MARFIK_ROUTE_GUIDES"]) as source, open(guides, "w") as out:
 
 design.evalTclString(f"set_thread_count {env['NUM_CORES']}")
 design.evalTclString(f"read_guides {guides}")
-# The session has no layer limits of its own, so the router would take TopMetal1 over the grid
+# A block read from DEF has no routing layer limits, so the router would take TopMetal1 over the grid
+design.evalTclString(f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}")
 design.evalTclString(f"detailed_route -droute_end_iter {env['MARFIK_ROUTE_ITERATIONS']} -verbose 1 "
-                     f"-bottom_routing_layer {env['MIN_ROUTING_LAYER']} -top_routing_layer {env['MAX_ROUTING_LAYER']} "
                      f"-output_drc {env['MARFIK_DRC_REPORT']}")
 
 # Nets named in violations that are left go back to the ECO session, which
