@@ -764,3 +764,63 @@ in ``routed.png`` is G12's.
 Left open on G12: the ECO stage takes longer than a full reroute (six routing passes, each reading the block
 from DEF and computing pin access first), and adds the nets that its misses name rather than resolving them
 against held wires.
+
+Run G13
+-------
+
+Run G13 is ``make signoff FLOW_THREADS=10 SIGNOFF_CORES=12`` on a clean checkout of ``5211b48`` with ``build/``
+linked to an empty cache folder. Its RTL mends three defects found after release 1.2:
+
+- ``pilot_ready`` and the result output register were cleared asynchronously by the core reset, so
+  ``pilot_ready``, ``result_valid`` and the whole record changed at the instant ``core_rst_n`` fell, between
+  the ``core_clk`` edges at which the matched filter and the frame demodulator sample them. They now take the
+  reset at the next edge, and only test mode resets them directly.
+- ``cpi_sequencer`` built the restart limit from CTRL.WINDOW two cycles before a commit, but took the fit's
+  window and the acquired-flag comparison at the commit edge, so a WINDOW write served in between gave one
+  block two windows. All three now use the sample that built the limit.
+- PASS_CYCLES was the pass counter itself and read a running count during a pass. It now loads when the pass
+  ends.
+
+``make directed`` runs one test of each at 4 and 6 lanes. On the RTL of release 1.2 (``e2b2bb5``) none of the
+six passes::
+
+    core_reset_edges: core_rst_n falling 0.600 ns before an edge: pilot_ready 1 -> 0, result_valid 1 -> 0, result_data fff012350012345712345678 -> 000000000000000000000000 at 5780.849 ns, 6.542 ns after a rising core_clk edge
+    window_commit: window of the tenth block for a write set up 1 to 14 edges before the commit (0 where mixed): 56 56 56 56 0 0 8 8 8 8 8 8 8 8
+    pass_cycles: PASS_CYCLES reads 504 504 504 504 504 14 36 59 81 ... 462 484 504 504 while block 1 runs, expected 504 throughout
+
+and on ``5211b48`` all six pass, with the window sweep reading ``56 56 56 56 56 56 56 8 8 8 8 8 8 8``.
+
+The new paths show in the flow. The core reset now reaches the D inputs of ``result_valid`` and the record
+through the reset tree, and after the clock tree ``u_result_out.result_valid`` was the worst endpoint (+0.406
+ns, repair margin 0.6 ns). At global route it started at -0.091 ns and was repaired with the rest to
++0.009 ns, and detailed routing ended with no violation after three antenna rounds. The ECO stage read
+
+::
+
+    before   setup 0.040 ns, hold 0.043 ns, worst slew slack 0.201 ns, worst load slack 49.18 fF (counted misses: slew 0, load 0)
+    round 1: cells resized 30, cells added 59, nets rerouted 151
+    routing pass 4: 258 nets asked, 759 routed with their neighbours
+    round 1: antenna repair 1, nets rerouted 15
+    round 1: antenna repair 2, nets rerouted 4
+    round 1  setup 0.263 ns, hold 0.043 ns, worst slew slack 0.279 ns, worst load slack 49.18 fF (counted misses: slew 0, load 0)
+    stage: nets routed again 793, run time 75.7 min
+
+The sign-off passed slack in all 36 mode and corner combinations, electrical, equivalence, the RTL
+comparison, crossings, gate-level simulation, mutants (the same five survivors as on G12, now numbered 6, 25,
+91, 105 and 106), IR drop and LVS, and failed one item (its DRC, which runs longest, is left out here)::
+
+    FAIL  routing      5 of 6 items passed, 1174 s
+            fail top_layer: 1 nets above Metal5: _012094_ on TopMetal1 at 1994.180 333.480 um
+
+Net ``_012094_`` is one of the 793 that the ECO stage routed. Its routing session is read from DEF, which
+carries no routing layer limits, and its ``detailed_route`` was given none, so the router took TopMetal1 over
+the grid for one net. The flow's own detailed route has them from global routing. Release 1.2's ECO stage had
+the same gap and happened not to use TopMetal1. The fix (``ac66c28``) sets the routing layers in the session
+from the flow's ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``. A first version (``eaf004c``, run G14) passed
+them as ``detailed_route`` options, which this OpenROAD refuses::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+    eco_route: 659 touched nets left without wires: _001075_ _004849_ _004875_ ...
+
+and the ECO stage stopped on its first routing pass, as it must when a net is left open. Run G15 takes G13's
+build on at ``ac66c28``, from the ECO stage.

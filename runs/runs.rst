@@ -219,8 +219,26 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 0
      - 0 (router), DRC pass, antenna 0
      - 2359 x 1179 um
+   * - G13
+     - ``5211b48``
+     - GDS, full sign-off (``make signoff``), fail on routing (one net on TopMetal1, routed by the ECO stage)
+     - +0.263 (ECO stage's own figure)
+     - 0
+     - +0.043 (ECO stage's own figure)
+     - 0
+     - 0 (router), 1 (sign-off's routing check)
+     - 2359 x 1179 um
+   * - G14
+     - ``5211b48`` (flow ``eaf004c``, a copy of G13's build from the ECO stage on)
+     - ECO stage, stopped on its first routing pass (DRT-0509, an option this OpenROAD refuses)
+     -
+     -
+     -
+     -
+     -
+     - 2359 x 1179 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11 and G12), ``area_power.rst``
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11, G12, G13 and G14), ``area_power.rst``
 (the area and power account of G12). ``signoff.csv`` holds the figures of
 G12's sign-off, written by ``signoff run --record`` from ``make signoff``.

@@ -8,10 +8,15 @@ SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, o
 
 <img src="runs/routed.png" alt="routed layout of run G12" width="480">
 
-**Status: release 1.2, signed off.** Run G12 (RTL `8a88d81`, flow `fb79b7c`) ends `make signoff` in
-`SIGNOFF PASS marfik_cpi: 29 passed`, and every one of our own checks passes and fails on its spoiled input
-(`runs/closure.rst`). Setup is +0.349 ns and hold +0.029 ns, with no slew, load or fanout miss. `signoff/pending` holds no item. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its
-commit.
+**Status: the present RTL is not signed off.** It mends three defects of release 1.2: the pilot and result
+ports now change only at `core_clk` edges when a core reset arrives, one reading of CTRL.WINDOW serves a
+whole commit, and PASS_CYCLES holds the last completed pass (interface specification, Resets and Register
+changes in operation). `make directed` tests each at 4 and 6 lanes. Run G13 of this RTL (`5211b48`, a clean
+checkout) passed every sign-off check that ended except routing, where the ECO stage had routed one net on
+TopMetal1 (`runs/closure.rst`, run G13), and `signoff/pending` lists it. The ECO stage's routing session now
+keeps signals on Metal2 to Metal5 (`ac66c28`), and run G15 of that flow has not finished. Release 1.2 (run
+G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build, and the table of targets below is still
+its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
 
 Release 1.2 changes how the block is closed and handed off, not the RTL:
 
@@ -29,8 +34,8 @@ Release 1.2 changes how the block is closed and handed off, not the RTL:
 
 Known weaknesses:
 
-- Five bench mutants survive on the sign-off, which its mutant bar accepts (93.3% caught). Three of them (5,
-  91 and 106) hold a lane's clock gate open, which changes power and no port. `make lane-clock` fails on each
+- Five bench mutants survive on the sign-off, which its mutant bar accepts (93.3% caught). Three of them (6,
+  91 and 106 on the present RTL) hold a lane's clock gate open, which changes power and no port. `make lane-clock` fails on each
   of them, but the testbench that sign-off runs sees only the ports, and the lane clock check sits beside it,
   not in it. The other two (25 and 105) change nothing in any cycle that the design can reach (design review
   R18 and R19).
