@@ -11,7 +11,9 @@ FLOW_WORK ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_RTL_INCLUDES = $(wildcard $(FLOW_ROOT)/rtl/*.svh)
-FLOW_CORE_HEIGHT ?=
+# The outline was frozen with the RTL at 2358.72 x 1179.36 um, so the core height is given. Emptied, the
+# floorplan sizes the core from the synthesized area at 53% utilization.
+FLOW_CORE_HEIGHT ?= 1164.24
 
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/marfik_cpi/base
