@@ -805,12 +805,27 @@ ns, repair margin 0.6 ns). At global route it started at -0.091 ns and was repai
     round 1  setup 0.263 ns, hold 0.043 ns, worst slew slack 0.279 ns, worst load slack 49.18 fF (counted misses: slew 0, load 0)
     stage: nets routed again 793, run time 75.7 min
 
-The sign-off passed slack in all 36 mode and corner combinations, electrical, equivalence, the RTL
-comparison, crossings, gate-level simulation, mutants (the same five survivors as on G12, now numbered 6, 25,
-91, 105 and 106), IR drop and LVS, and failed one item (its DRC, which runs longest, is left out here)::
+The sign-off ended
+
+::
 
     FAIL  routing      5 of 6 items passed, 1174 s
             fail top_layer: 1 nets above Metal5: _012094_ on TopMetal1 at 1994.180 333.480 um
+    PASS  drc          3 of 3 items passed, 5380 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 2.8536e+06 (at most 2.79e+06)
+    SIGNOFF FAIL marfik_cpi (not signed off): 27 passed; failed: routing, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack passed in all 36 mode and corner combinations (setup +0.288 ns at the slow corner, hold +0.043 ns at the
+fast), and so did electrical, equivalence, the RTL comparison, crossings, gate-level simulation, mutants (the
+same five survivors as on G12, now numbered 6, 25, 91, 105 and 106), IR drop (0.69%), DRC and LVS.
+
+The outline had grown to 2388.96 x 1194.48 um. The floorplan sized the core from the synthesized cell area at
+53% utilization, and G13's synthesis gave 1,037,155 um2 of cells, about 2% more than G12's, so the die grew by
+one row group each way and broke the specification's 2,790,000 um2. It also moved the east strap ends 31 um
+past the sign-off's feed points. The outline was frozen with the RTL, so the flow now gives the frozen core
+height (``0d17a9b``), and the same synthesis then starts at 53.8% utilization in a 2358.72 x 1179.36 um die,
+within the floorplan check's 53% +- 2%.
 
 Net ``_012094_`` is one of the 793 that the ECO stage routed. Its routing session is read from DEF, which
 carries no routing layer limits, and its ``detailed_route`` was given none, so the router took TopMetal1 over
@@ -823,4 +838,5 @@ them as ``detailed_route`` options, which this OpenROAD refuses::
     eco_route: 659 touched nets left without wires: _001075_ _004849_ _004875_ ...
 
 and the ECO stage stopped on its first routing pass, as it must when a net is left open. Run G15 takes G13's
-build on at ``ac66c28``, from the ECO stage.
+build on at ``ac66c28``, from the ECO stage, to test the layer limits. It keeps G13's outline, so its goals
+check must fail. Run G16, a clean checkout of ``0d17a9b`` with the frozen outline, started from synthesis.

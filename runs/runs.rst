@@ -221,13 +221,13 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 2359 x 1179 um
    * - G13
      - ``5211b48``
-     - GDS, full sign-off (``make signoff``), fail on routing (one net on TopMetal1, routed by the ECO stage)
-     - +0.263 (ECO stage's own figure)
+     - GDS, full sign-off (``make signoff``), fail on routing (one net on TopMetal1, routed by the ECO stage) and goals (die area)
+     - +0.288
      - 0
-     - +0.043 (ECO stage's own figure)
+     - +0.043
      - 0
-     - 0 (router), 1 (sign-off's routing check)
-     - 2359 x 1179 um
+     - 0 (router), DRC pass, 1 (sign-off's routing check)
+     - 2389 x 1194 um
    * - G14
      - ``5211b48`` (flow ``eaf004c``, a copy of G13's build from the ECO stage on)
      - ECO stage, stopped on its first routing pass (DRT-0509, an option this OpenROAD refuses)
@@ -236,7 +236,7 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      -
      -
      -
-     - 2359 x 1179 um
+     - 2389 x 1194 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
 (G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11, G12, G13 and G14), ``area_power.rst``
