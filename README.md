@@ -12,11 +12,12 @@ SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, o
 ports now change only at `core_clk` edges when a core reset arrives, one reading of CTRL.WINDOW serves a
 whole commit, and PASS_CYCLES holds the last completed pass (interface specification, Resets and Register
 changes in operation). `make directed` tests each at 4 and 6 lanes. Run G13 of this RTL (`5211b48`, a clean
-checkout) passed every sign-off check that ended except routing, where the ECO stage had routed one net on
-TopMetal1 (`runs/closure.rst`, run G13), and `signoff/pending` lists it. The ECO stage's routing session now
-keeps signals on Metal2 to Metal5 (`ac66c28`), and run G15 of that flow has not finished. Release 1.2 (run
-G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build, and the table of targets below is still
-its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
+checkout) ended `SIGNOFF FAIL` on two items, which `signoff/pending` lists (`runs/closure.rst`, run G13). The
+ECO stage had routed one net on TopMetal1, and the floorplan had sized the core from a 2% larger cell area,
+which grew the die past the specification's 2,790,000 um2. The flow now keeps the ECO stage's routing on
+Metal2 to Metal5 (`ac66c28`) and gives the frozen outline (`0d17a9b`). No run of that flow has reached
+sign-off yet. Release 1.2 (run G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build,
+and the table of targets below is still its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
 
 Release 1.2 changes how the block is closed and handed off, not the RTL:
 
