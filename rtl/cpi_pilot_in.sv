@@ -10,6 +10,7 @@ module cpi_pilot_in
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  port_rst_n,
+  input  logic                  edge_rst_n,
 
   // pilot port
   input  logic                  pilot_valid,
@@ -95,7 +96,7 @@ module cpi_pilot_in
     if (!port_rst_n) begin
       pilot_ready <= 1'b0;
     end else begin
-      pilot_ready <= rst_n & enable & ~busy_next & (hold_next == 3'd0);
+      pilot_ready <= edge_rst_n & enable & ~busy_next & (hold_next == 3'd0);
     end
   end
 

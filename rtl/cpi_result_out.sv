@@ -8,6 +8,7 @@ module cpi_result_out
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        edge_rst_n,
 
   // from the sequencer
   input  logic        push_valid,
@@ -73,7 +74,7 @@ module cpi_result_out
     if (!port_rst_n) begin
       output_full <= 1'b0;
       output_record <= '0;
-    end else if (!rst_n) begin
+    end else if (!edge_rst_n) begin
       output_full <= 1'b0;
       if (!output_full) begin
         output_record <= '0;

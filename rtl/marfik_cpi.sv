@@ -41,6 +41,7 @@ module marfik_cpi
 
   // resets
   logic core_reset_n;
+  logic core_edge_reset_n;
   logic core_port_reset_n;
   logic apb_reset_n;
 
@@ -49,6 +50,7 @@ module marfik_cpi
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
     .sync_rst_n(core_reset_n),
+    .edge_rst_n(core_edge_reset_n),
     .test_rst_n(core_port_reset_n)
   );
 
@@ -57,6 +59,7 @@ module marfik_cpi
     .rst_n(apb_presetn),
     .scan_mode(scan_mode),
     .sync_rst_n(apb_reset_n),
+    .edge_rst_n(),
     .test_rst_n()
   );
 
@@ -86,6 +89,7 @@ module marfik_cpi
     .clk(core_clk),
     .rst_n(core_reset_n),
     .port_rst_n(core_port_reset_n),
+    .edge_rst_n(core_edge_reset_n),
     .pilot_valid(pilot_valid),
     .pilot_ready(pilot_ready),
     .pilot_start(pilot_start),
@@ -416,6 +420,7 @@ module marfik_cpi
     .clk(core_clk),
     .rst_n(core_reset_n),
     .port_rst_n(core_port_reset_n),
+    .edge_rst_n(core_edge_reset_n),
     .push_valid(push_valid),
     .push_ready(push_ready),
     .push_kind(push_kind),
