@@ -11,13 +11,15 @@ SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, o
 **Status: the present RTL is not signed off.** It mends three defects of release 1.2: the pilot and result
 ports now change only at `core_clk` edges when a core reset arrives, one reading of CTRL.WINDOW serves a
 whole commit, and PASS_CYCLES holds the last completed pass (interface specification, Resets and Register
-changes in operation). `make directed` tests each at 4 and 6 lanes. Run G13 of this RTL (`5211b48`, a clean
-checkout) ended `SIGNOFF FAIL` on two items, which `signoff/pending` lists (`runs/closure.rst`, run G13). The
-ECO stage had routed one net on TopMetal1, and the floorplan had sized the core from a 2% larger cell area,
-which grew the die past the specification's 2,790,000 um2. The flow now keeps the ECO stage's routing on
-Metal2 to Metal5 (`ac66c28`) and gives the frozen outline (`0d17a9b`). No run of that flow has reached
-sign-off yet. Release 1.2 (run G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build,
-and the table of targets below is still its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
+changes in operation). `make directed` tests each at 4 and 6 lanes. Run G13 (RTL `5211b48`, a clean checkout)
+ended `SIGNOFF FAIL` on routing and goals, and our stage-slack check failed at synthesis
+(`runs/closure.rst`, run G13). The ECO stage had routed one net on TopMetal1, the floorplan had sized the
+core from a 2% larger cell area and grown the die past the specification's 2,790,000 um2, and two record bits
+took the core reset from the unbuffered reset tree. The ECO stage now keeps its routing on Metal2 to Metal5,
+the flow gives the frozen outline, and the port registers take the reset from the synchronizer's own output
+(`6b2f4c6`). No run of that commit has reached sign-off, and `signoff/pending` lists the three misses.
+Release 1.2 (run G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build, and the table of targets
+below is still its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
 
 Release 1.2 changes how the block is closed and handed off, not the RTL:
 
