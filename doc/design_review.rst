@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone. Each ro
 that the review showed, the fix that is now in the specification, and the testbench run or run record that
 shows the fix. Bench runs are named by their plusargs (``test=NAME`` in ``tb/marfik_cpi_tb.sv``). Rows R12 to
 R16 come from a second reading of the plan. Rows R17 to R19 answer the mutants that the testbench leaves alive
-in the sign-off's mutant check, by the sign-off's mutant numbers.
+in the sign-off's mutant check, by the sign-off's mutant numbers on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ in the sign-off's mutant check, by the sign-off's mutant numbers.
        full again.
      - ``test=malformed``: a long gap against the model, and the ERR_RESTART count
    * - R17
-     - A lane's clock gate held open (mutants 6, 91 and 106: the ``|read_wait`` term of lane 2's
+     - A lane's clock gate held open (mutants 5, 91 and 105: the ``|read_wait`` term of lane 2's
        ``lane_busy`` stuck at 1, and ``lane_busy`` of lanes 0 and 3 stuck at 1) clocks the lane in the sweeps, between sequences and in reset. Clocked then, the lane's registers keep
        their values, except its copy of the broadcast model, which the next load replaces before it is used.
        No port, register or record changes, so only power shows it.
@@ -169,7 +169,7 @@ in the sign-off's mutant check, by the sign-off's mutant numbers.
      - No test can fail on this mutant, which stays a survivor. ``make lane-clock`` checks on every run that no
        lane holds a symbol while the sequencer's enable is low, the fact that the argument rests on
    * - R19
-     - ``held_write`` raised in a sweep read cycle of the estimator (mutant 105, a constant inverted in the
+     - ``held_write`` raised in a sweep read cycle of the estimator (mutant 104, a constant inverted in the
        ``sweep_read`` branch of ``cpi_ls``) would drop a residual waiting for the phase SRAM and pulse
        ``pass_done``. Sweep reads come only in sweeps 1 and 2, after the drain has written the 56th and last
        residual of the pass, and the CORDIC gives no residual until the next block's live update, so none is

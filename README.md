@@ -37,10 +37,10 @@ Release 1.2 changes how the block is closed and handed off, not the RTL:
 
 Known weaknesses:
 
-- Five bench mutants survive on the sign-off, which its mutant bar accepts (93.3% caught). Three of them (6,
-  91 and 106 on the present RTL) hold a lane's clock gate open, which changes power and no port. `make lane-clock` fails on each
+- Five bench mutants survive on the sign-off, which its mutant bar accepts (93.3% caught). Three of them (5,
+  91 and 105 on the present RTL) hold a lane's clock gate open, which changes power and no port. `make lane-clock` fails on each
   of them, but the testbench that sign-off runs sees only the ports, and the lane clock check sits beside it,
-  not in it. The other two (25 and 105) change nothing in any cycle that the design can reach (design review
+  not in it. The other two (25 and 104) change nothing in any cycle that the design can reach (design review
   R18 and R19).
 - The ECO stage is not faster than a full reroute. Each routing pass reads the block from DEF and computes pin
   access for every instance, about 3 minutes, and G12 needed six passes. The router cannot move a held wire, so
