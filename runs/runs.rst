@@ -237,8 +237,26 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      -
      -
      - 2389 x 1194 um
+   * - G15
+     - ``5211b48`` (flow ``ac66c28``, G14's copy of G13's build from the ECO stage on)
+     - GDS, sign-off passes routing (6 of 6) and every check that had ended when recorded; the ECO stage with the routing layers set took 84.1 min and routed 793 nets again; its goals check must fail on G13's outline
+     - +0.263 (ECO stage's own figure)
+     -
+     - +0.043 (ECO stage's own figure)
+     - 0
+     - 0 (router)
+     - 2389 x 1194 um
+   * - G16
+     - ``6b2f4c6``
+     - global route (``make flow-route FLOW_THREADS=5`` on a clean checkout), detailed route running when recorded
+     - +0.010 (global route)
+     -
+     -
+     - 0
+     -
+     - 2359 x 1179 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11, G12, G13 and G14), ``area_power.rst``
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11, G12, G13, G14, G15 and G16), ``area_power.rst``
 (the area and power account of G12). ``signoff.csv`` holds the figures of
 G12's sign-off, written by ``signoff run --record`` from ``make signoff``.
