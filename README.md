@@ -17,7 +17,9 @@ ended `SIGNOFF FAIL` on routing and goals, and our stage-slack check failed at s
 core from a 2% larger cell area and grown the die past the specification's 2,790,000 um2, and two record bits
 took the core reset from the unbuffered reset tree. The ECO stage now keeps its routing on Metal2 to Metal5,
 the flow gives the frozen outline, and the port registers take the reset from the synchronizer's own output
-(`6b2f4c6`). No run of that commit has reached sign-off, and `signoff/pending` lists the three misses.
+(`6b2f4c6`). Run G15 showed the ECO stage's fix passing the sign-off's routing check, and run G16 took
+`6b2f4c6` to global routing with no overflow in the frozen outline. No run of that commit has reached
+sign-off, and `signoff/pending` lists the three misses.
 Release 1.2 (run G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build, and the table of targets
 below is still its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
 
