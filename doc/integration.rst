@@ -8,9 +8,11 @@ the registers and the two loadable SRAMs from the north edge, where the clock, r
 What is seen at the ports and registers is in the interface specification. These notes cover what the chip
 team needs to place, power, clock, constrain and test the block.
 
-The figures of the hand-off views are from run G12, the release 1.2 build, and the others from run G9, the
-release 1.1 build, whose flow up to detailed routing G12 repeats (they differ in the ECO stage). Each table
-that holds one says so. G9's sign-off verdict and what no check judged are given under
+The tables of the hand-off views are from run G17, the release 1.3 build, and the figures in the text beside
+them name their run (G10 or G12). The other figures are from run G9, the release 1.1 build, whose RTL differs
+from release 1.3's at the pilot and result ports, the sequencer's window sample and PASS_CYCLES, so they
+describe the present block approximately (insertion delay, power and pin timing were not measured again on
+G17 for these notes). Each table that holds one says so. G9's sign-off verdict and what no check judged are given under
 Not judged. Limits that come from the specification are called the specification's.
 
 Outline and pins
@@ -590,7 +592,7 @@ corner, found by the same ``at_mean_arrival`` that the sign-off's session for th
 SDC a mode kept the slow corner's pin at every corner, and at the fast corner that pin arrived 12 ps after the
 mean.
 
-.. list-table:: Mean arrival and reference pin of each stand-alone SDC, run G12, both modes
+.. list-table:: Mean arrival and reference pin of each stand-alone SDC, run G17, both modes
    :header-rows: 1
 
    * - clock
@@ -599,28 +601,28 @@ mean.
      - reference pin from the mean (ps)
    * - ``core_clk``
      - slow
-     - 2.6185
-     - -0.047
+     - 2.5196
+     - -0.061
    * - ``core_clk``
      - typical
-     - 1.6689
+     - 1.5988
      - +0.001
    * - ``core_clk``
      - fast
-     - 1.1472
-     - -0.006
+     - 1.0928
+     - +0.004
    * - ``apb_pclk``
      - slow
-     - 0.4357
-     - +0.356
+     - 0.4394
+     - -0.003
    * - ``apb_pclk``
      - typical
-     - 0.2770
-     - +0.315
+     - 0.2788
+     - +0.009
    * - ``apb_pclk``
      - fast
-     - 0.1888
-     - +0.070
+     - 0.1896
+     - +0.033
 
 ``make check-views`` checks the views against each other and against the routed block. It times the block
 again at the slow and fast corners as a model states it, with the sign-off's edges at the inputs, and fails on
@@ -630,7 +632,7 @@ register nearest the mean arrival at its corner. Given the fast SDC with the slo
 file had it, it failed on that pin, which in run G10 arrives 19.8 ps before the mean at the fast corner.
 Pessimism below is the model's margin over the timing.
 
-.. list-table:: Model arcs against derated static timing, run G12
+.. list-table:: Model arcs against derated static timing, run G17
    :header-rows: 1
 
    * - corner
@@ -668,10 +670,11 @@ port arc within 0.014 ps of the same timing. That was a run of its own, which th
 was not repeated on G12. The models have no arc at
 ``apb_paddr[1:0]``, which reach no register in the block.
 
-For run G12 the views were written by ``make handoff`` from the signed-off routed database and its sign-off
-extraction, and ``make check-views`` passed, and failed on the spoiled models, in the same build. On G10's
+For run G17 the views were written by ``make handoff`` from the signed-off routed database and its sign-off
+extraction, and ``make check-views`` passed, and failed on the spoiled models on the same four arcs, in the
+same build (as for run G12). On G10's
 database before its ECO stage, the constraints that the sign-off's timing read at every mode and corner named
-the same reference pins as the stand-alone SDCs. That comparison was not repeated on G12, where the check's
+the same reference pins as the stand-alone SDCs. That comparison was not repeated on G12 or G17, where the check's
 own rule on the reference pins passed.
 
 The Liberty models carry timing only, so the top's power analysis takes the block's own figure or its netlist
@@ -682,7 +685,9 @@ Not judged
 ----------
 
 Run G9 is signed off. Its sign-off ended in SIGNOFF PASS with 29 checks passed and none failed, setup
-(+0.417 ns) and hold (+0.030 ns) among them. The following were judged by no check on run G9:
+(+0.417 ns) and hold (+0.030 ns) among them. The following were judged by no check on run G9. Run G17, release
+1.3, ended in SIGNOFF PASS with 29 checks passed (setup +0.478 ns, hold +0.040 ns) under the same sign-off
+configuration, which has not changed since G9, so none of them was judged on G17 either:
 
 - metal density, and the block's GDS contains no fill
 - the inside of the kit's SRAM macros, which DRC and LVS take as black boxes

@@ -473,3 +473,44 @@ moved the sign-off mean of the worst 1% from 0.615 to 0.611 ns:
      - 0.60
 
 The changed ECO stage moves no stage by more than 4 ps against G9, so the margins were not derived again.
+
+Run G17
+-------
+
+Run G17 is release 1.3. Its RTL takes the core reset of the port registers from the synchronizer's own output,
+its flow gives the frozen core height, and it was judged by the same margins (``runs/stage_slack_g17.csv``).
+Run G13, the same flow on the RTL before that change, failed at synthesis, where two record bits took the reset
+from the unbuffered reset tree and read -181.77 ns (``runs/closure.rst``, run G13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - G17 stage (ns)
+     - G17 sign-off (ns)
+     - G17 difference (ns)
+     - Margin (ns)
+   * - synthesis
+     - -0.263
+     - 0.611
+     - -0.874
+     - 0.90
+   * - placement
+     - 0.227
+     - 0.611
+     - -0.384
+     - 0.60
+   * - clock tree
+     - 0.609
+     - 0.611
+     - -0.001
+     - 0.40
+   * - global route
+     - 0.126
+     - 0.611
+     - -0.484
+     - 0.60
+
+The synthesis difference is 26 ps inside its margin, 18 ps closer to it than G12's. One RTL change that adds
+logic to a path among the worst 1% at synthesis may take it past the margin, and the margins were not derived
+again for this run.

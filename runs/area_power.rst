@@ -4,7 +4,8 @@ Area and power account
 This is where the standard cells, their area and the workload power of the routed block go, by unit and by
 purpose. The figures are from run G12, the release 1.2 build, after its ECO stage, on the sign-off's layout
 (``signoff run`` read 101.121 mW). The paragraphs below also give a few figures from one-off queries of run
-G10's routed database before its ECO stage, which repeats G12 up to detailed routing, and say so.
+G10's routed database before its ECO stage, which repeats G12 up to detailed routing, and say so. Run G17, the
+release 1.3 build, has its own table at the end (``area_power_g17.csv``); the text is not repeated for it.
 
 ``make area-power`` runs ``scripts/area_power.py`` on the sign-off's layout and writes the table (``area_power_g12.csv`` for G12).
 A unit is a top-level instance (``g_lane[N]`` for a lane). Registers, clock gates, macros and most tie cells
@@ -100,3 +101,31 @@ routing margin rather than wire or power. The floorplan stays as it is in this r
 
 The one-off queries (tree cell masters, unit densities, repair buffers by fanout, two-pin detour) were run on
 G10's database before its ECO stage, not on G12, and are not part of the script.
+
+Run G17
+-------
+
+``make area-power RUN=G17`` on release 1.3's sign-off (``signoff run`` read 101.043 mW, and the account's
+total equals it to 0.0001 mW). G17 has 356 fewer logic cells and 60 more hold buffers than G12, and 0.08 mW
+less power; the causes were not traced.
+
+Cells, area and power by purpose, run G17:
+
+=========================  ======  =========  ========
+purpose                    cells   area um2   power mW
+=========================  ======  =========  ========
+logic                      66,265    614,944      7.55
+scan flip-flops             8,270    525,193     36.98
+clock-tree buffers          2,452     94,737     45.79
+clock gates                    24        740      0.13
+hold buffers                  439      7,169      0.15
+setup and slew repair       7,345     57,446      1.53
+port buffers                  244      1,825      0.01
+SRAM pin-edge buffers         952      8,637      0.08
+tie cells                   1,138      8,259      0.00
+antenna diodes                216      1,176      0.00
+standard cells             87,345  1,320,126     92.21
+SRAM macros                     6    427,069      8.83
+=========================  ======  =========  ========
+
+The 111,155 fill cells (918,271 um2) are left out.

@@ -248,15 +248,24 @@ corner, hold the worst of both modes at the fast corner, and DRC the sign-off's 
      - 2389 x 1194 um
    * - G16
      - ``6b2f4c6``
-     - global route (``make flow-route FLOW_THREADS=5`` on a clean checkout), detailed route running when recorded
+     - global route (``make flow-route FLOW_THREADS=5`` on a clean checkout); detailed route stopped with the session, and G17 takes the build on
      - +0.010 (global route)
      -
      -
      - 0
      -
      - 2359 x 1179 um
+   * - G17
+     - ``6b2f4c6`` (at ``ae600bb``, G16's build from detailed routing on)
+     - GDS, full sign-off (``make signoff``), ``SIGNOFF PASS``; every own check passed; release 1.3
+     - +0.478
+     - 0
+     - +0.040
+     - 0
+     - 0 (router), DRC pass, antenna 0
+     - 2359 x 1179 um
 
 Records: ``trial_synthesis.rst`` (T1), ``placement.rst`` (P1 to P5), ``routed.rst`` (G0 and G1), ``routed_g2_g3.rst``
-(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11, G12, G13, G14, G15 and G16), ``area_power.rst``
-(the area and power account of G12). ``signoff.csv`` holds the figures of
-G12's sign-off, written by ``signoff run --record`` from ``make signoff``.
+(G2 and G3), ``closure.rst`` (E1, G4a, G4, G5a, G5, G6, G7, G8, G9, G10, G11, G12, G13, G14, G15, G16 and G17), ``area_power.rst``
+(the area and power account of G12 and G17). ``signoff.csv`` holds the figures of
+G17's sign-off, written by ``signoff run --record`` from ``make signoff``.
