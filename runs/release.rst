@@ -1,3 +1,142 @@
+Release 1.3
+===========
+
+Release 1.3 of ``marfik_cpi`` is run G17 (RTL ``6b2f4c6``, flow and documents at ``ae600bb``), and it is
+signed off. Its build began as run G16, ``make flow-route FLOW_THREADS=5`` on a clean checkout of ``6b2f4c6``
+with ``build/`` linked to an empty cache folder, which reached global routing before its session ended. No
+input of those stages changed between ``6b2f4c6`` and ``ae600bb``, so their content hashes held, and
+``make signoff FLOW_THREADS=10 SIGNOFF_CORES=12`` at ``ae600bb`` started at detailed routing. Its first
+sign-off failed only on the pending rows that G13's misses had left, as nothing under them failed any more. It
+was stopped, the rows were removed (``72849e2``), and ``make signoff`` ran again on the same build. It ended
+``SIGNOFF PASS marfik_cpi: 29 passed`` with every own check passing and failing on its spoiled input, and wrote
+``signoff.csv`` (``0149208``). On the same build, ``signoff run signoff/marfik_cpi.toml --release -j 8 --out
+build/signoff/release`` ended
+
+::
+
+    SIGNOFF PASS marfik_cpi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Stages of run G17, wall time
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis (Yosys, ``1_2_yosys``), in G16
+     - 2 min 48 s
+     - 154,075 cells
+   * - floorplan, grid and macros, in G16
+     - 48 s
+     - 53.2% utilization in the frozen outline
+   * - global placement (with scan stitching and pins), in G16
+     - 16 min 30 s
+     - 
+   * - SRAM pins, placement repair and detailed placement, in G16
+     - 2 min 15 s
+     - 
+   * - clock tree, in G16
+     - 6 min 38 s
+     - setup +0.556 ns after its repair
+   * - global route with repair, in G16
+     - 13 min 35 s
+     - no overflow, setup +0.010 ns
+   * - detailed route with antenna repair, fillers
+     - 57 min 6 s
+     - no router violation, three antenna rounds
+   * - ECO stage, one round
+     - 76 min 54 s
+     - -0.109 ns before, +0.478 ns after; 614 nets routed again
+   * - metal fill, extraction, GDS
+     - 4 min 16 s
+     - 
+   * - ``signoff run --record``
+     - 84 min (DRC 5,035 s)
+     - ``SIGNOFF PASS``, 29 passed
+   * - own checks
+     - 14 min
+     - all pass, and all fail on their spoiled inputs
+   * - ``make handoff``, ``make check-views``, beside the sign-off
+     - 27 min together
+     - views written; check passes, and fails on the spoiled models
+   * - ``signoff run --release``, after the record
+     - 27 min 30 s (DRC 1,632 s)
+     - ``SIGNOFF PASS``, 30 passed, ``record`` 19 of 19 against ``signoff.csv``
+
+.. list-table:: Setup and hold of run G17 (ns), worst endpoint
+   :header-rows: 1
+
+   * - corner
+     - setup, ``func``
+     - setup, ``shift``
+     - hold, ``func``
+     - hold, ``shift``
+   * - slow, 1.08 V, 125 C
+     - +0.478
+     - +26.349
+     - +0.156
+     - +0.202
+   * - typical, 1.20 V, 25 C
+     - +1.628
+     - +27.644
+     - +0.096
+     - +0.096
+   * - fast, 1.32 V, -40 C
+     - +2.222
+     - +28.385
+     - +0.040
+     - +0.040
+
+The worst setup path runs from ``u_sequencer.push_pending[0]`` into ``u_sequencer.model_phase[39]``, and the
+worst hold path from ``u_sequencer.read_word[1]`` into the scan input of ``u_cordic.turn[5]``, in both modes.
+
+The view check compares each model arc with derated static timing of the routed block at its corner
+(``build/handoff/check/check_views.txt``). Pessimism is the model's margin over that timing, and an arc more
+than 1 ps optimistic fails:
+
+.. list-table:: View check of run G17
+   :header-rows: 1
+
+   * - corner
+     - side
+     - arcs
+     - least pessimism
+     - most pessimism
+     - derates add, at most
+   * - slow
+     - early (hold, early clock-to-output)
+     - 668
+     - -0.00 ps
+     - +0.01 ps
+     - 186.5 ps
+   * - slow
+     - late (setup, late clock-to-output)
+     - 676
+     - -0.00 ps
+     - +0.01 ps
+     - 251.5 ps
+   * - fast
+     - early
+     - 668
+     - -0.00 ps
+     - +0.01 ps
+     - 77.7 ps
+   * - fast
+     - late
+     - 676
+     - -0.00 ps
+     - +0.01 ps
+     - 106.4 ps
+
+With ``pilot_ready``'s early clock-to-output at the fast corner moved 50 ps late and ``pilot_i[0]``'s setup at
+the slow corner moved 50 ps early, the check fails on exactly those four arcs.
+
+Not run or not judged on this release: a ``make signoff`` from a clean checkout of ``ae600bb`` itself, or at
+one thread count (the stages up to global routing ran at ``FLOW_THREADS=5`` in G16); the kit's extra DRC rules
+and the density check, which sign-off leaves out for a release of over 10,000 cells; anything inside the SRAM
+macros, which LVS and DRC read as the kit's black boxes; the models' arcs outside a quarter to twice the
+sign-off's input edges, and their clock-tree path arcs, which carry no derates. Five mutants survive the bench
+(93.3% of all mutants and 85% of the control mutants are caught), which the sign-off's mutant check accepts.
+
 Release 1.2
 ===========
 

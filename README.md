@@ -6,95 +6,88 @@ second-order phase model (phase, frequency and Doppler rate), turns the block su
 vectoring CORDIC, and refines the model by a least-squares fit over the last 56 blocks, which it keeps in
 SRAM and dechirps again after every block. It is one flat block, `marfik_cpi`, on IHP SG13G2 at 140 MHz.
 
-<img src="runs/routed.png" alt="routed layout of run G12" width="480">
+<img src="runs/routed.png" alt="routed layout of run G17" width="480">
 
-**Status: the present RTL is not signed off.** It mends three defects of release 1.2: the pilot and result
-ports now change only at `core_clk` edges when a core reset arrives, one reading of CTRL.WINDOW serves a
-whole commit, and PASS_CYCLES holds the last completed pass (interface specification, Resets and Register
-changes in operation). `make directed` tests each at 4 and 6 lanes. Run G13 (RTL `5211b48`, a clean checkout)
-ended `SIGNOFF FAIL` on routing and goals, and our stage-slack check failed at synthesis
-(`runs/closure.rst`, run G13). The ECO stage had routed one net on TopMetal1, the floorplan had sized the
-core from a 2% larger cell area and grown the die past the specification's 2,790,000 um2, and two record bits
-took the core reset from the unbuffered reset tree. The ECO stage now keeps its routing on Metal2 to Metal5,
-the flow gives the frozen outline, and the port registers take the reset from the synchronizer's own output
-(`6b2f4c6`). Run G15 showed the ECO stage's fix passing the sign-off's routing check, and run G16 took
-`6b2f4c6` to global routing with no overflow in the frozen outline. No run of that commit has reached
-sign-off, and `signoff/pending` lists the three misses.
-Release 1.2 (run G12, RTL `8a88d81`, flow `fb79b7c`) is the last signed-off build, and the table of targets
-below is still its own. Release 1.1 (run G9, commit `1aeac4d`) stays buildable from its commit.
+**Status: release 1.3 (run G17, RTL `6b2f4c6`) is signed off.** `make signoff` ended
+`SIGNOFF PASS marfik_cpi: 29 passed`, with every own check passing and failing on its spoiled input, and
+`signoff run --release` on the same build ended `SIGNOFF PASS marfik_cpi: 30 passed` (`runs/release.rst`).
+The figures below are G17's.
+Release 1.2 (run G12, RTL `8a88d81`) and release 1.1 (run G9, commit `1aeac4d`) stay buildable from their
+commits.
 
-Release 1.2 changes how the block is closed and handed off, not the RTL:
+Release 1.3 changes the RTL at three places and the flow at two:
 
-- The ECO stage routes only the nets that it touches and keeps every other net's wires and vias. It routes
-  them in a session of its own, in which all other nets are held as special wiring, and encodes the result
-  back into the database. On G12 it routed 669 of 87,282 nets again, and `make eco-wires` found 582
-  of them changed and no other net. The stage took 30 minutes, against G9's 24 for a full reroute.
-- The hand-off timing models bound the block's derated sign-off timing: an early and a late Liberty file a
-  corner, written from derated static timing of the routed block, and one stand-alone SDC a mode and corner
-  (integration notes, Hand-off views). `make check-views` fails on any arc more than 1 ps optimistic.
-- The specification now states when each lane's clock runs and stops, and `make lane-clock`, part of `make
-  test`, checks it in every bench run on the RTL.
-- `make area-power` gives the standard cells, their area and the workload power by unit and purpose
-  (`runs/area_power.rst`).
+- `pilot_ready` and the result port registers take the core reset at the next `core_clk` edge, so the pilot
+  and result ports change only at edges when `core_rst_n` falls; only test mode resets them directly. Their D
+  logic reads the reset synchronizer's own output, not the reset tree.
+- One sample of CTRL.WINDOW serves a commit's restart check, fit and acquired flag, and PASS_CYCLES holds the
+  last completed pass (interface specification, Resets and Register changes in operation).
+- `make directed` tests each of the three at 4 and 6 lanes.
+- The ECO stage keeps its routing on Metal2 to Metal5, and the flow gives the core height of the outline that
+  was frozen with the RTL. `runs/closure.rst` (runs G13 to G17) gives the reasons.
 
 Known weaknesses:
 
 - Five bench mutants survive on the sign-off, which its mutant bar accepts (93.3% caught). Three of them (5,
-  91 and 105 on the present RTL) hold a lane's clock gate open, which changes power and no port. `make lane-clock` fails on each
-  of them, but the testbench that sign-off runs sees only the ports, and the lane clock check sits beside it,
-  not in it. The other two (25 and 104) change nothing in any cycle that the design can reach (design review
-  R18 and R19).
-- The ECO stage is not faster than a full reroute. Each routing pass reads the block from DEF and computes pin
-  access for every instance, about 3 minutes, and G12 needed six passes. The router cannot move a held wire, so
-  the stage adds the nets that its misses name and routes again.
-- G12 did not start from a clean checkout of its commit. It started from G11's build (a clean checkout of
-  `bcc99ef`), whose stages up to detailed routing have the same input content at `fb79b7c` and were not
-  run again. Only the ECO stage, the final stage and the sign-off ran at `fb79b7c`.
+  91 and 105 in run G17) hold a lane's clock gate open, which changes power and no port. `make lane-clock`
+  fails on each of them, but the testbench that sign-off runs sees only the ports, and the lane clock check
+  sits beside it, not in it. The other two (25 and 104) change nothing in any cycle that the design can reach
+  (design review R18 and R19).
+- G17 did not start from a clean checkout of its commit. Its stages up to global routing are run G16's, a clean
+  checkout of `6b2f4c6` at `FLOW_THREADS=5`, whose input content is the same at `ae600bb`. Detailed routing
+  and later stages ran at `FLOW_THREADS=10`. `make flow-global-route FLOW_THREADS=5` and then `make signoff
+  FLOW_THREADS=10 SIGNOFF_CORES=12` repeat that split; a rebuild at one thread count was not run.
+- The ECO stage is slower than a full reroute: 76.9 minutes in G17 against 57 for detailed routing. Each
+  routing pass reads the block from DEF and computes pin access for every instance, and the router cannot move
+  a held wire, so the stage adds the nets that its misses name and routes again.
+- Our stage-slack check passed at synthesis by 26 ps (difference -0.874 ns against the 0.90 ns margin).
+- The SRAM clock leads the registers by 0.62 to 0.77 ns (lane 2's bank 0.616 ns), against about 0.7 ns in
+  design review R7; hold and setup at the SRAM pins pass at every corner.
 - The models' tables cover a quarter to twice the sign-off's input edges, and the timer extrapolates outside
   them. Their clock-tree path arcs are `write_timing_model`'s own and carry no derates.
-- The integration notes give G12's figures for the hand-off views and keep G9's elsewhere (insertion delay,
-  power, pin timing), which share G12's flow up to detailed routing but not its ECO stage.
+- The integration notes give G17's figures for the hand-off views and keep G9's elsewhere (insertion delay,
+  power, pin timing); G9's RTL differs from G17's at the ports, the sequencer and PASS_CYCLES.
 - What no check judged is listed in the integration notes.
 
 ## Targets and measured results
 
-Every figure is from run G12 (RTL `8a88d81`, flow `fb79b7c`), judged by `make signoff`, unless the source
+Every figure is from run G17 (RTL `6b2f4c6`, flow at `ae600bb`), judged by `make signoff`, unless the source
 column says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, slow corner with OCV | 140 MHz (7.142 ns), setup uncertainty 0.21 ns | +0.349 ns, func mode | run G12 sign-off |
-| hold, every corner | 50 ps uncertainty, no miss | +0.029 ns, worst of both modes at the fast corner (+0.098 typical, +0.166 slow) | run G12 sign-off |
-| APB clock | 50 MHz, 9 ns of the period outside | no APB path fails | run G12 sign-off |
-| scan shift | 25 MHz, both clocks | 8 chains shift a pattern on the final netlist | run G12, `make scan-shift` |
-| SRAM clock lead (review R7) | about 0.7 ns ahead of the registers | 0.68 to 0.74 ns at the clock tree | run G12, `4_sram_clock.rpt` |
-| slew, load and fanout | Liberty and SDC limits, fanout 8 | no miss; worst load 13.23 fF of 64 (lane 1's `A_DOUT[18]`), worst slew 2.098 of 2.507 ns, fanout 7 of 8 | run G12 sign-off |
-| antenna ratio | the kit's rules | no net over | run G12 sign-off |
-| live update | at most 24 core cycles | 24 cycles | bench `test=workload`, run G12 sign-off |
-| pass time | 2016 / LANES cycles | 504 cycles at 4 lanes | bench `test=workload`, run G12 sign-off |
-| outline | 2:1, long side east-west, at most 2,790,000 um2 | 2358.72 x 1179.36 um (2,781,780 um2) | run G12 |
-| starting utilization | 53% | 53% at the floorplan | run G12 |
-| pin sides | pilot west, results east, APB and scan north | floorplan check passes | run G12 |
-| routing layers | signals Metal2 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no router violation and no DRC marker | run G12 sign-off |
-| static IR drop | within 3% per rail | 0.68% | run G12 sign-off |
-| power | (workload) | 101.1 mW (clock network 45.8, registers 37.0, logic 9.5, SRAMs 8.8) | run G12 sign-off, `runs/area_power.rst` |
-| layer RC against OpenRCX | within 5% per layer on this block | within 2.1% on Metal2 to Metal5 and 0.4% on Via1 to Via3 | run G12, `runs/layer_rc_g12.csv` |
-| stage slack against sign-off | each stage within its margin | synthesis -0.856 (0.90), placement -0.509 (0.60), clock tree -0.006 (0.40), global route -0.484 ns (0.60) | run G12, `runs/stage_slack_g12.csv` |
-| ECO stage locality | only the touched nets change | 582 of 87,282 nets changed, all in the 669 that the stage routed | run G12, `make eco-wires` |
-| hand-off models | never optimistic against derated timing | every arc within 0.01 ps of derated static timing, none optimistic | run G12, `make check-views` |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches | run G12 sign-off |
-| size | about 31,000 instances (estimate) | 154,842 synthesized cells with buffers; 74,910 logic cells and 87,603 placed cells | run G12 sign-off |
-| CI time | about 20 minutes | 9 min 33 s for `.ci/run` on a clean clone at `bcc99ef` with an empty HOME | `.ci/run`, 15-core machine |
+| core clock, slow corner with OCV | 140 MHz (7.142 ns), setup uncertainty 0.21 ns | +0.478 ns, func mode | run G17 sign-off |
+| hold, every corner | 50 ps uncertainty, no miss | +0.040 ns, worst of both modes at the fast corner (+0.096 typical, +0.156 slow) | run G17 sign-off |
+| APB clock | 50 MHz, 9 ns of the period outside | no APB path fails | run G17 sign-off |
+| scan shift | 25 MHz, both clocks | 8 chains shift a pattern on the final netlist | run G17, `make scan-shift` |
+| SRAM clock lead (review R7) | about 0.7 ns ahead of the registers | 0.62 to 0.77 ns at the clock tree | run G17, `4_sram_clock.rpt` |
+| slew, load and fanout | Liberty and SDC limits, fanout 8 | no miss; worst load 13.74 fF of 64 (`u_ls` phase SRAM's `A_DOUT[16]`), worst slew 2.172 of 2.507 ns, fanout 4 of 8 | run G17 sign-off |
+| antenna ratio | the kit's rules | no net over | run G17 sign-off |
+| live update | at most 24 core cycles | 24 cycles | bench `test=workload`, run G17 sign-off |
+| pass time | 2016 / LANES cycles | 504 cycles at 4 lanes | bench `test=workload`, run G17 sign-off |
+| outline | 2:1, long side east-west, at most 2,790,000 um2 | 2358.72 x 1179.36 um (2,781,780 um2) | run G17 |
+| starting utilization | 53% | 53.2% at the floorplan | run G16's floorplan (G17's) |
+| pin sides | pilot west, results east, APB and scan north | floorplan check passes | run G16's global placement (G17's), `make flow-check` |
+| routing layers | signals Metal2 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no router violation, no DRC marker, no signal above Metal5 | run G17 sign-off |
+| static IR drop | within 3% per rail | 0.68% | run G17 sign-off |
+| power | (workload) | 101.0 mW (clock network 45.9, registers 37.0, logic 9.3, SRAMs 8.8) | run G17 sign-off, `runs/area_power.rst` |
+| layer RC against OpenRCX | within 5% per layer on this block | within 3.2% on Metal2 to Metal5 and 0.5% on Via1 to Via3 | run G17, `runs/layer_rc_g17.csv` |
+| stage slack against sign-off | each stage within its margin | synthesis -0.874 (0.90), placement -0.384 (0.60), clock tree -0.001 (0.40), global route -0.484 ns (0.60) | run G17, `runs/stage_slack_g17.csv` |
+| ECO stage locality | only the touched nets change | 534 of 87,003 nets changed, all in the 614 that the stage routed | run G17, `make eco-wires` |
+| hand-off models | never optimistic against derated timing | every arc within 0.01 ps of derated static timing, none optimistic | run G17, `make check-views` |
+| coverage | 90% of lines and branches | 100% lines, 99.6% branches | run G17 sign-off |
+| size | about 31,000 instances (estimate) | 154,075 synthesized cells with buffers; 74,559 logic cells and 87,345 placed cells | run G17 sign-off |
+| CI time | about 20 minutes | 15 min 1 s for `.ci/run` on a clean checkout of `ae600bb` | CI of `ae600bb` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is run G12 (`runs/release.rst`), signed off by `make signoff` and by `signoff run --release`
-(`SIGNOFF PASS marfik_cpi: 30 passed`). Release 1.1 is run G9 at commit `1aeac4d`, and release 1.0 was run
-G4, which was not signed off. The chip team's notes are in `doc/integration.rst`. `make handoff` writes the
-views into `build/handoff` (GDS, abstract LEF, netlists, SPEF at three corners, an SDC a mode and corner, and
-an early and a late timing model at the slow and fast corners), and `make check-views` checks them against
-each other and derated static timing of the routed block. On G12 the check passes, and fails on the spoiled
-models.
+Release 1.3 is run G17 (`runs/release.rst`), signed off by `make signoff` and by `signoff run --release`
+(`SIGNOFF PASS marfik_cpi: 30 passed`). Release 1.2 is run G12, release
+1.1 run G9 at commit `1aeac4d`, and release 1.0 was run G4, which was not signed off. The chip team's notes are
+in `doc/integration.rst`. `make handoff` writes the views into `build/handoff` (GDS, abstract LEF, netlists,
+SPEF at three corners, an SDC a mode and corner, and an early and a late timing model at the slow and fast
+corners, each corner written in a session of its own), and `make check-views` checks them against each other
+and derated static timing of the routed block. On G17 the check passes, and fails on the spoiled models.
 
 Our own checks stand in where `signoff` judges nothing: scan shift through every chain, a four-state
 simulation of the final netlist, a clock-tree report, the layer RC and stage-slack correlations, the lane
